@@ -1,0 +1,317 @@
+Fowler-DNR specification
+========================
+
+Fowler-DNR takes raw 10-bit RGBW pixels from the camera front end, denoises the
+white samples in a three-level Laplacian pyramid and remosaics the result to a
+10-bit RGGB Bayer stream. It is one flat block on ASAP7, clocked at 1.0625 GHz
+and closed at SS (0.63 V, 100 C) with 5% OCV. The chip carries two copies, one
+for each camera stream.
+
+The ports, registers and frame rules seen from outside are given in the
+interface specification. This document gives the arithmetic, the pipeline and
+its memories, the clocks and resets, and the floorplan. The Python model in
+``model/`` implements the arithmetic below and is bit-exact with the RTL.
+
+Picture and colour filter
+-------------------------
+
+A frame is a vertical stripe of ``W`` pixels a line and ``H`` lines. ``W`` is a
+multiple of 4 from 24 to 256, and ``H`` a multiple of 4 from 24 to 8188. The
+colour filter array repeats every 4x4 pixels. White sits on the checkerboard
+(``x+y`` even), and each 2x2 cell holds two samples of one colour, so the cells
+form a Bayer pattern at half resolution.
+
+::
+
+   row 0:  W R W G
+   row 1:  R W G W
+   row 2:  W G W B
+   row 3:  G W B W
+
+The output drops an 8-pixel apron on each side. It has ``W - 16`` pixels a
+line and ``H`` lines, and its pixel ``(x, y)`` is the result at input column
+``x + 8``.
+
+Number formats
+--------------
+
+========================= ===================== =========================================
+quantity                  format                range
+========================= ===================== =========================================
+raw sample ``p``          10-bit unsigned       0 to 1023
+Gaussian ``G0, G1, G2``   12-bit unsigned, 2 fractional bits   0 to 4095
+Laplacian ``L0, L1``      13-bit signed         -4096 to 4095
+denoised ``G2'``          12-bit unsigned       0 to 4095
+weight ``w``              6-bit unsigned        0 to 63
+colour difference ``D``   12-bit signed         -2046 to 2046
+reciprocal mantissa ``R`` 10-bit unsigned       514 to 1016
+========================= ===================== =========================================
+
+Every right shift by ``n > 0`` rounds half up, which is ``(v + 2^(n-1)) >> n``
+with an arithmetic shift for signed values. Every result named in this section
+saturates to its range. Wherever a window reaches past a frame edge, the
+nearest sample inside the frame is repeated (replicate border), except in the
+white plane and the colour differences, which reflect (index ``-1`` reads
+``1`` and index ``n`` reads ``n - 2``) so that the colour of the site is kept.
+
+White plane
+-----------
+
+``G0(x, y)`` at a white site is ``4 p(x, y)``. At a colour site it is the sum
+of the four white neighbours ``p(x-1, y) + p(x+1, y) + p(x, y-1) + p(x, y+1)``,
+which is their mean with two fractional bits, so no rounding is needed.
+Neighbours past an edge reflect.
+
+Pyramid
+-------
+
+The kernel is ``k = [1, 4, 6, 4, 1]`` for offsets -2 to 2.
+
+Reduce (``G1`` from ``G0``, ``G2`` from ``G1``)::
+
+   G[l+1](i, j) = ( sum over a, b in -2..2 of k[a] k[b] G[l](2i + a, 2j + b) ) >> 8
+
+Expand (a level brought up to the size of the one below)::
+
+   E(x, y) = ( sum over i, j of k[2i - x] k[2j - y] G(i, j) ) >> 6
+
+where only the ``(i, j)`` with ``2i - x`` and ``2j - y`` in -2..2 take part.
+For even ``x`` the horizontal weights are 1, 6, 1 on ``i = x/2 - 1, x/2, x/2 + 1``,
+and for odd ``x`` they are 4, 4 on ``i = (x-1)/2, (x+1)/2``. The same holds
+vertically, so the weights always sum to 64. Indices past the edge of the
+coarse level repeat its edge sample. Both sums are exact in 20 bits and can be
+taken row first or column first with no change.
+
+Laplacians::
+
+   L0 = G0 - E(G1)        L1 = G1 - E(G2)
+
+Range filter
+------------
+
+One filter step turns a 3x3 window of level samples ``x_0 .. x_8`` (centre
+``x_c = x_4``) into one output, with the level's parameters ``A`` (8-bit),
+``B`` (10-bit), ``S`` (4-bit) and table ``T[0..31]`` (6-bit entries).
+
+Reciprocal. For an unsigned ``u >= 1``, ``e`` is the position of its leading
+one and ``i`` is the six bits after it (``i = (u >> (e - 6)) & 63`` for
+``e >= 6``, else ``(u << (6 - e)) & 63``). The table is::
+
+   R[i] = (2^18 / (129 + 2 i) + 1) >> 1        integer division, i = 0..63
+
+and ``1/u`` is taken as ``R[i] / 2^(e + 10)``. The same 64-entry table serves
+the variance and the normaliser.
+
+Intensity ``I`` is the coarser level's denoised Gaussian expanded to the
+sample: ``E(G1')`` for ``L0``, ``E(G2')`` for ``L1``, and the centre itself for
+``G2``.
+
+Variance::
+
+   v = ((A * I) >> 6) + B,   and v = 1 where this gives 0
+
+Weights, for each neighbour ``k`` of the eight::
+
+   d_k   = min(|x_k - x_c|, 4095)
+   q_k   = d_k^2 * R[i_v]                          34 bits
+   t     = e_v + S                                 0 to 29
+   idx_k = min(31, q_k >> t)                       (plain q_k when t = 0)
+   w_k   = T[idx_k]
+
+and the centre takes ``w_c = T[0]``.
+
+Normaliser::
+
+   sw  = w_c + sum w_k                             0 to 567
+   swx = w_c x_c + sum w_k x_k                     23-bit signed
+   out = (swx * R[i_sw]) >> (e_sw + 10)            when sw > 0
+   out = x_c                                       when sw = 0
+
+``out`` saturates to -4096..4095 for ``L0`` and ``L1``, and to 0..4095 for
+``G2``.
+
+Reconstruction::
+
+   G1' = L1' + E(G2')          G0' = L0' + E(G1')
+
+both saturated to 0..4095.
+
+Colour differences
+------------------
+
+Cell ``(cx, cy)`` covers raw pixels ``2cx .. 2cx+1`` and ``2cy .. 2cy+1``. Its
+colour is red for ``(cx, cy)`` both even, blue for both odd and green
+otherwise. Its white samples sit at ``(2cx, 2cy)`` and ``(2cx+1, 2cy+1)``, its
+colour samples at ``(2cx+1, 2cy)`` and ``(2cx, 2cy+1)``::
+
+   D(cx, cy) = p(2cx+1, 2cy) + p(2cx, 2cy+1) - p(2cx, 2cy) - p(2cx+1, 2cy+1)
+
+``D`` is twice the colour minus white in raw units, which is ``C - W`` in the
+scale of ``G0``, divided by two.
+
+Remosaic
+--------
+
+Output pixel ``(x, y)`` in input columns has Bayer colour ``o``: red for ``x``
+and ``y`` even, blue for both odd, green otherwise. It lies in cell
+``(cx, cy) = (x >> 1, y >> 1)`` of colour ``c``. The interpolated difference
+``Di`` is:
+
+================== ================= ===================================================
+``o``              ``c``             ``Di``
+================== ================= ===================================================
+any                ``c = o``         ``D(cx, cy)``
+red or blue        green, same row   ``(D(cx-1, cy) + D(cx+1, cy)) >> 1``
+                   parity as ``o``
+red or blue        green, other row  ``(D(cx, cy-1) + D(cx, cy+1)) >> 1``
+red or blue        blue or red       ``(D(cx-1, cy-1) + D(cx+1, cy-1) + D(cx-1, cy+1) + D(cx+1, cy+1)) >> 2``
+green              red or blue       steered, below
+================== ================= ===================================================
+
+"Same row parity" means that the red or blue cells of colour ``o`` lie to the
+left and right (``cy`` has the parity of ``o``'s cells), otherwise above and
+below. Cell indices past an edge reflect.
+
+Steering uses the gradients of ``G1'`` at the cell, with replicate borders::
+
+   gh = |G1'(cx+1, cy) - G1'(cx-1, cy)|
+   gv = |G1'(cx, cy+1) - G1'(cx, cy-1)|
+
+   gh < gv:  Di = (D(cx-1, cy) + D(cx+1, cy)) >> 1
+   gv < gh:  Di = (D(cx, cy-1) + D(cx, cy+1)) >> 1
+   equal:    Di = (D(cx-1, cy) + D(cx+1, cy) + D(cx, cy-1) + D(cx, cy+1)) >> 2
+
+The output sample is::
+
+   out(x, y) = (G0'(x, y) + 2 Di) >> 2,   saturated to 0..1023
+
+Stripe seams
+------------
+
+At three levels an output pixel depends on raw columns up to about 17 to each
+side (the 3x3 filter at ``G2`` and the two expands), while the apron is 8
+columns. The outermost output columns of each stripe therefore depend on
+repeated edge samples, and two adjacent stripes can differ at their seam.
+``model/seams.py`` measures this on a picture processed whole and in stripes;
+its figures are in the integration notes.
+
+Pipeline
+--------
+
+Every stage advances in lockstep with the input, one position a cycle, on the
+signal ``advance``. A stage emits a row once the last input row that it needs
+has arrived:
+
+==================== ==========================
+stream row           ready after input row
+==================== ==========================
+``G0(r)``            ``r + 1``
+``G1(j)``            ``2j + 3``
+``G2(k)``            ``4k + 7``
+``G2'(k)``           ``4k + 11``
+``L1(j)``            ``2j + 11``
+``L1'(j)``, ``G1'(j)`` ``2j + 15``
+``L0(r)``            ``r + 5``
+``G0'(r)``, output   ``r + 17``
+==================== ==========================
+
+Every level-1 and level-2 row appears in an odd input row, so the coarse
+streams come in bursts of one level-1 column every two cycles and one level-2
+column every four.
+
+The input stage paces rows with a period of ``P = max(W, 128)`` cycles. For
+``W < 128`` it adds ``128 - W`` blank columns to the end of every row, with
+``s_axis_tready`` low, so that every stage's column lag stays within one row
+period and each line buffer is read before it is written again. Stripes of 128
+pixels and more run at one pixel a cycle.
+
+Frame borders are handled by row and column counters at each window, which
+select the buffered rows and columns that stand in for missing ones. After a
+frame's last row the input stage inserts blank rows until the frame has left
+the pipeline, unless a new frame of the same width is waiting. A new frame
+therefore follows the old one with no gap, and at most two frames are ever in
+the pipeline.
+
+Memories
+--------
+
+All seven macros are single-port (one read or write a cycle, no write mask)
+and sit behind wrappers:
+
+=================== ================== ========================================== ==============================================
+instance            macro              holds                                      layout
+=================== ================== ========================================== ==============================================
+``u_fine_line0/1``  fakeram7_128x64    six raw rows                               word = 2 columns x 3 rows x 10 bits, read and written back one row down
+``u_lap_delay0/1``  fakeram_256x128    ring of 14 ``L0`` rows; level-1 rows        ``L0``: 8 samples x 16 bits a word, 32 words a row, 448 words; level 1: 2 columns x 63 bits a word, 64 words
+                                       ``L1`` x3 and ``G1'`` x2
+``u_l1_line``       fakeram_256x64     five ``G1`` rows                           row-major, 5 samples a word, 26 words a row
+``u_l2_line``       fakeram7_256x32    three ``G2`` rows and three ``G2'`` rows     row-major, 2 samples a word, 32 words a row
+``u_cdiff_line``    fakeram_256x64     eight ``D`` rows                           row-major, 5 samples a word, 26 words a row
+=================== ================== ========================================== ==============================================
+
+Each wrapper registers ``ce & ~we`` and loads its read-data register on the
+edge after every read, whatever ``advance`` is. Its read data is the macro's
+output in the cycle after the read and the held register after that, so a
+read issued on one advance is used on the next advance however long the stall
+between them. This register is the only one outside the stall.
+
+The cycle schedule of each macro for each kind of row is given in the section
+on memory schedules below.
+
+Clocks and resets
+-----------------
+
+=========== =========== ================================= ============== ========
+clock       period      source                            insertion      skew
+=========== =========== ================================= ============== ========
+``clk``     941.18 ps   port ``clk``                      at most 350 ps at most 80 ps
+``ctrl_clk`` 1882.35 ps port ``ctrl_clk``, ``clk`` / 2     at most 420 ps
+=========== =========== ================================= ============== ========
+
+The chip's clock controller divides ``ctrl_clk`` from ``clk`` with its rising
+edges on every other rising edge of ``clk`` at our ports. The constraints make
+``ctrl_clk`` a generated clock of ``clk``, so paths between the domains are
+timed as synchronous and need no synchroniser. A one-cycle strobe of
+``ctrl_clk`` is seen by ``clk`` registers in two consecutive cycles, and every
+such crossing in the design is idempotent.
+
+``rst_n`` and ``ctrl_rst_n`` are synchronous and active low. Each is
+registered once on entry, and that register drives a buffer tree with a full
+cycle to every register of its domain. Every handshake output is gated by the
+entry register itself.
+
+Stall and broadcast
+-------------------
+
+``m_axis_tready`` is registered at the east edge (``ready_q``). In the next
+cycle ``ready_q`` freezes every pipeline register and every SRAM chip enable,
+and the 2-entry output skid buffer takes what is in flight. The pipeline
+advances on ``advance = ready_q & source_valid``, where ``source_valid`` is the
+registered "the input buffer holds a pixel, or a blank column or row is
+running". Pipeline registers take ``advance`` through ``dnr_clock_gate``
+enables. Each gate's enable is ``advance | reset_active``, so that the
+synchronous reset reaches gated registers while the pipeline is stopped.
+``ready_q`` and ``source_valid`` are duplicated for each of four floorplan
+regions (front, coarse, fine filter and output), and the copies carry a keep
+attribute.
+
+Each cycle the fine filter broadcasts the centre's reciprocal of ``v`` and the
+level's 32 x 6 table to its eight weight units. The reciprocal is computed one
+stage ahead and registered once for each unit. The tables are core-clock
+registers without reset, written from the register interface.
+
+Modes
+-----
+
+=========== =========== =========================================
+mode        ``scan_en`` clocks
+=========== =========== =========================================
+``func``    0           as above
+``shift``   1           both clocks at 10 ns
+=========== =========== =========================================
+
+Every flip-flop is a scan flip-flop (SDFH, inverted output only) and every
+reset is synchronous, because no ASAP7 scan flop has an asynchronous reset.
+Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``, each within
+one clock domain, so no lockup latch is needed. The test enable of every clock
+gate is ``scan_en``.
