@@ -15,6 +15,7 @@ DIFF_CLAMP = 4095
 RED = 0
 GREEN = 1
 BLUE = 2
+WHITE = 3
 
 
 @dataclass(frozen=True)
@@ -178,6 +179,12 @@ def colour_differences(raw):
 
 def site_colour(x, y):
     return np.where((x & 1) == (y & 1), np.where((x & 1) == 0, RED, BLUE), GREEN)
+
+
+def cfa_sites(width, height):
+    ys = np.arange(height)[:, None]
+    xs = np.arange(width)[None, :]
+    return np.where(((xs + ys) & 1) == 0, WHITE, site_colour(xs >> 1, ys >> 1))
 
 
 # REMOSAIC

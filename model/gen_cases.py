@@ -39,9 +39,10 @@ DEFAULT_CONFIG = model.Config(levels=(
 ))
 
 # T[0] = 0 empties the weights of flat windows, and the all-zero G2 table leaves G2 unfiltered.
+# LEVEL0 reaches the largest shift (e = 14, S = 15) and LEVEL1 the smallest (v = 1, S = 0).
 SATURATE_CONFIG = model.Config(levels=(
-    model.LevelSettings(a=255, b=1023, s=0, table=decay_table(3, zero_first=True, zero_from=20)),
-    model.LevelSettings(a=0, b=0, s=15, table=decay_table(10, zero_from=24)),
+    model.LevelSettings(a=255, b=1023, s=15, table=decay_table(3, zero_first=True, zero_from=20)),
+    model.LevelSettings(a=0, b=0, s=0, table=decay_table(10, zero_from=24)),
     model.LevelSettings(a=40, b=3, s=12, table=(0,) * 32),
 ))
 
@@ -64,19 +65,11 @@ def register_writes(cfg, width, height, irq_enable=None):
 
 # SCENES
 
-def cfa_colour(width, height):
-    ys = np.arange(height)[:, None]
-    xs = np.arange(width)[None, :]
-    white = ((xs + ys) & 1) == 0
-    return np.where(white, 3, model.site_colour(xs >> 1, ys >> 1))
-
-
 def mosaic(rgbw, width, height):
-    colour = cfa_colour(width, height)
-    return np.choose(colour, rgbw)
+    return np.choose(model.cfa_sites(width, height), rgbw)
 
 
-def smooth_scene(width, height, rng, noise=1.0, flat_patches=2):
+def smooth_scene(width, height, rng, noise=1.0, flat_patches=2, discs=3):
     ys, xs = np.mgrid[0:height, 0:width].astype(np.float64)
 
     # gradients
@@ -86,7 +79,7 @@ def smooth_scene(width, height, rng, noise=1.0, flat_patches=2):
     rgb = [base[c] + slope_x[c] * xs + slope_y[c] * ys for c in range(3)]
 
     # edges
-    for _ in range(3):
+    for _ in range(discs):
         x0, y0 = rng.uniform(0, width), rng.uniform(0, height)
         radius = rng.uniform(4, 14)
         step = rng.uniform(-220, 220, 3)
