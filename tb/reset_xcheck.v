@@ -1,4 +1,3 @@
-// Four-state check that every control output of fowler_dnr is known after both resets.
 `timescale 1ps/1ps
 module reset_xcheck;
 

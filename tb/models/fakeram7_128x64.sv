@@ -1,4 +1,3 @@
-// Behavioural model of the fakeram7_128x64 single-port SRAM macro.
 module fakeram7_128x64 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,

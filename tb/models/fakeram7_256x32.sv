@@ -1,4 +1,3 @@
-// Behavioural model of the fakeram7_256x32 single-port SRAM macro.
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,

@@ -1,4 +1,3 @@
-// Behavioural model of the fakeram_256x64 single-port SRAM macro.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,

@@ -1,4 +1,3 @@
-// Behavioural models of the ASAP7 clock gate and scan flip-flop used by the design.
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
