@@ -1,0 +1,15 @@
+read_db $::env(FLOW_DIR)/place.odb
+
+# Cells, macros and pins without the power grid, at about 8 pixels a micron
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Signal" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1600 $::env(FLOW_DIR)/reports/place.png
+exit

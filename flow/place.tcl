@@ -1,0 +1,57 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $flow_dir/scan.odb
+prepare_design
+read_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+set scan_step stitch
+source [file dirname [info script]]/scan.tcl
+stitch_scan_chains 16
+check_constraints
+write_db $flow_dir/global_place.odb
+
+# REPAIR
+# Design repair buffers in LVT. SLVT is released for timing repair alone, which swaps a cell only where a path needs it.
+estimate_parasitics -placement
+set_dont_use {*_ASAP7_75t_SL}
+repair_design
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_SL DFFLQ*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_SL
+              DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 10
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $flow_dir/reports
+report_worst_slack -max > $reports/place_slack.txt
+report_tns >> $reports/place_slack.txt
+tee -file $reports/place_slack.txt -append report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/place_paths.txt
+
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+set handle [open $reports/place_slack.txt a]
+puts $handle [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $handle
+
+write_db $flow_dir/place.odb
