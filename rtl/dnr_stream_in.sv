@@ -31,7 +31,7 @@ module dnr_stream_in (
 
   output logic [9:0]        pixel_q,
   output logic [7:0]        column_q,
-  output logic [17:0][14:0] row_history_q,   // {frame row, parity, row}, entry 0 is the current row
+  output logic [17:0][25:0] row_history_q,   // row entries, entry 0 is the current row
   output logic [6:0]        width_q,         // W / 4
   output logic [1:0][10:0]  height_q,        // H / 4 of each parity
   output logic [1:0][65:0]  level_q          // {LEVEL2, LEVEL1, LEVEL0} of each parity, {S, B, A} each
@@ -109,6 +109,23 @@ module dnr_stream_in (
   logic [6:0]  width_next;
   logic        in_picture_next;
   logic        source_valid_next;
+
+  // ROW ENTRY
+  logic [12:0] rows_below;
+  logic [3:0]  top_now;
+  logic [3:0]  bottom_now;
+  logic        even_row;
+  logic        quad_row;
+  logic [3:0]  lap_tag_q;
+  logic [2:0]  g1_tag_q;
+  logic [1:0]  l1_tag_q;
+  logic [2:0]  cell_tag_q;
+  logic [1:0]  g2_tag_q;
+  logic [3:0]  lap_tag_now;
+  logic [2:0]  g1_tag_now;
+  logic [1:0]  l1_tag_now;
+  logic [2:0]  cell_tag_now;
+  logic [1:0]  g2_tag_now;
 
   // STATUS
   logic [3:0]  status_set;
@@ -307,6 +324,22 @@ module dnr_stream_in (
     end
   end
 
+  // ROW ENTRY
+  // Each ring of line buffers is addressed by a tag that counts the rows it holds, so a reader
+  // finds the neighbours of its own row by adding small offsets to that row's tag. The L0 tag
+  // counts every row slot, blank ones too, so the L0 row written in a slot is always twelve
+  // tags after the row read for the fine filter.
+  assign rows_below = last_row - row_now;
+  assign top_now = row_now[12:4] == 9'd0 ? row_now[3:0] : 4'd15;
+  assign bottom_now = rows_below[12:4] == 9'd0 ? rows_below[3:0] : 4'd15;
+  assign even_row = frame_row & ~row_now[0];
+  assign quad_row = frame_row & (row_now[1:0] == 2'd0);
+  assign lap_tag_now = lap_tag_q == 4'd13 ? 4'd0 : lap_tag_q + 4'd1;
+  assign g1_tag_now = even_row ? (g1_tag_q == 3'd4 ? 3'd0 : g1_tag_q + 3'd1) : g1_tag_q;
+  assign l1_tag_now = even_row ? (l1_tag_q == 2'd2 ? 2'd0 : l1_tag_q + 2'd1) : l1_tag_q;
+  assign cell_tag_now = even_row ? cell_tag_q + 3'd1 : cell_tag_q;
+  assign g2_tag_now = quad_row ? (g2_tag_q == 2'd2 ? 2'd0 : g2_tag_q + 2'd1) : g2_tag_q;
+
   // ROW HISTORY
   dnr_clock_gate u_history_gate (
     .clk        (clk),
@@ -318,8 +351,19 @@ module dnr_stream_in (
   always_ff @(posedge history_clk) begin
     if (reset_active) begin
       row_history_q <= '0;
+      lap_tag_q <= 4'd0;
+      g1_tag_q <= 3'd0;
+      l1_tag_q <= 2'd0;
+      cell_tag_q <= 3'd0;
+      g2_tag_q <= 2'd0;
     end else begin
-      row_history_q[0] <= {frame_row, parity_now, row_now};
+      lap_tag_q <= lap_tag_now;
+      g1_tag_q <= g1_tag_now;
+      l1_tag_q <= l1_tag_now;
+      cell_tag_q <= cell_tag_now;
+      g2_tag_q <= g2_tag_now;
+      row_history_q[0] <= {frame_row, parity_now, row_now[1:0], top_now, bottom_now,
+                           lap_tag_now, g1_tag_now, l1_tag_now, cell_tag_now, g2_tag_now};
       for (int index = 1; index < 18; index++) begin
         row_history_q[index] <= row_history_q[index-1];
       end

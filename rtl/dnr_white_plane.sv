@@ -5,13 +5,13 @@ module dnr_white_plane (
   input  logic              reset_active,
   input  logic              advance,
   input  logic [7:0]        input_column,
-  input  logic [17:0][14:0] row_history,
-  input  logic [1:0][10:0]  height,
+  input  logic [17:0][25:0] row_history,
   input  logic [6:0]        width,          // W / 4
   input  logic [6:0][9:0]   raw_column,     // column c - 2
   output logic [4:0][11:0]  reduce_g0_q,    // G0 rows 2j-2 .. 2j+2 of column c - 4, j from input row c - 3
   output logic [11:0]       lap_g0_q,       // G0 row n-5 of column c - 4
-  output logic signed [11:0] diff_q         // D of the cell ending at column c - 4, rows n-6 and n-5
+  output logic signed [11:0] diff_q,        // D of the cell ending at column c - 4, rows n-6 and n-5
+  output logic [7:0]        g0_column_q     // column c - 4
 );
 
   logic             stage_clk;
@@ -26,8 +26,7 @@ module dnr_white_plane (
   logic [3:0]       reduce_bottom;
   logic [3:0]       lap_top;
   logic [3:0]       lap_bottom;
-  logic             lap_parity_row;
-  logic [12:0]      lap_row;
+  logic [1:0]       lap_row;
   logic [2:0]       up_select [6];
   logic [2:0]       centre_select [6];
   logic [2:0]       down_select [6];
@@ -47,13 +46,17 @@ module dnr_white_plane (
     .reset_active(reset_active),
     .input_column(input_column),
     .row_history (row_history),
-    .height      (height),
     .column_q    (column_x),
     .valid_q     (),
     .parity_q    (),
     .row_q       (),
     .top_q       (reduce_top),
-    .bottom_q    (reduce_bottom)
+    .bottom_q    (reduce_bottom),
+    .lap_tag_q   (),
+    .g1_tag_q    (),
+    .l1_tag_q    (),
+    .cell_tag_q  (),
+    .g2_tag_q    ()
   );
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(3)) u_lap_position (
@@ -61,16 +64,19 @@ module dnr_white_plane (
     .reset_active(reset_active),
     .input_column(input_column),
     .row_history (row_history),
-    .height      (height),
     .column_q    (),
     .valid_q     (),
     .parity_q    (),
     .row_q       (lap_row),
     .top_q       (lap_top),
-    .bottom_q    (lap_bottom)
+    .bottom_q    (lap_bottom),
+    .lap_tag_q   (),
+    .g1_tag_q    (),
+    .l1_tag_q    (),
+    .cell_tag_q  (),
+    .g2_tag_q    ()
   );
 
-  assign lap_parity_row = lap_row[0];
   assign first_column = column_x == 8'd0;
   assign last_column = column_x == {width[5:0] - 6'd1, 2'b11};
 
@@ -122,7 +128,7 @@ module dnr_white_plane (
     up_select[5] = lap_top == 4'd0 ? 3'd2 : 3'd0;
     centre_select[5] = 3'd1;
     down_select[5] = lap_bottom == 4'd0 ? 3'd0 : 3'd2;
-    row_odd[5] = lap_parity_row;
+    row_odd[5] = lap_row[0];
   end
 
   // G0 UNITS
@@ -147,6 +153,7 @@ module dnr_white_plane (
   always_ff @(posedge stage_clk) begin
     reduce_g0_q <= g0[4:0];
     lap_g0_q <= g0[5];
+    g0_column_q <= column_x;
     diff_q <= 12'(centre_column_q[0]) + 12'(left_column_q[1]) - 12'(left_column_q[0]) - 12'(centre_column_q[1]);
   end
 

@@ -66,6 +66,8 @@ module fowler_dnr (
   logic [3:0]  status_sticky;
   logic        status_idle;
   logic [3:0]  status_clear;
+  logic [31:0] fine_tbl_rdata;
+  logic [31:0] coarse_tbl_rdata;
 
   dnr_csr u_csr (
     .ctrl_clk     (ctrl_clk),
@@ -107,7 +109,7 @@ module fowler_dnr (
     .status_clear (status_clear)
   );
 
-  assign tbl_rdata = 32'd0;
+  assign tbl_rdata = fine_tbl_rdata | coarse_tbl_rdata;
 
   // STALL DISTRIBUTION
   logic ready_front_q;
@@ -133,7 +135,7 @@ module fowler_dnr (
   logic              output_empty;
   logic [9:0]        pixel;
   logic [7:0]        input_column;
-  logic [17:0][14:0] row_history;
+  logic [17:0][25:0] row_history;
   logic [6:0]        width;
   logic [1:0][10:0]  height;
   logic [1:0][65:0]  level;
@@ -185,8 +187,9 @@ module fowler_dnr (
   );
 
   // WHITE PLANE
-  logic [4:0][11:0]  reduce_g0;
-  logic [11:0]       lap_g0;
+  logic [7:0]         fine_column_g1;
+  logic [4:0][11:0]   reduce_g0;
+  logic [11:0]        lap_g0;
   logic signed [11:0] diff;
 
   dnr_white_plane u_white_plane (
@@ -196,12 +199,321 @@ module fowler_dnr (
     .advance     (advance_front),
     .input_column(input_column),
     .row_history (row_history),
-    .height      (height),
     .width       (width),
     .raw_column  (raw_column),
     .reduce_g0_q (reduce_g0),
     .lap_g0_q    (lap_g0),
-    .diff_q      (diff)
+    .diff_q      (diff),
+    .g0_column_q (fine_column_g1)
+  );
+
+  // G1
+  logic [11:0] gauss1;
+
+  dnr_reduce #(.STEP(1)) u_reduce0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_front),
+    .load        (1'b1),
+    .column      (fine_column_g1),
+    .last_centre (8'({width, 2'b00} - 9'd2)),
+    .taps        (reduce_g0),
+    .reduced_q   (gauss1)
+  );
+
+  // LEVEL WINDOW
+  logic              reduce1_load;
+  logic [7:0]        reduce1_column;
+  logic [7:0]        reduce1_last_centre;
+  logic [4:0][11:0]  reduce1_taps;
+  logic              expand_g1_load;
+  logic [7:0]        expand_g1_column;
+  logic              expand_g1_odd_row;
+  logic [2:0][11:0]  expand_g1_taps;
+  logic              gauss1_shift;
+  logic [11:0]       gauss1_lap;
+  logic              expand_g2_load;
+  logic [7:0]        expand_g2_column;
+  logic              expand_g2_odd_row;
+  logic [2:0][11:0]  expand_g2_taps;
+  logic              expand_g2d_load;
+  logic [7:0]        expand_g2d_column;
+  logic              expand_g2d_odd_row;
+  logic [2:0][11:0]  expand_g2d_taps;
+  logic [7:0]        last_level1_column;
+  logic [7:0]        last_level2_column;
+  logic [11:0]       gauss2;
+  logic [11:0]       expanded_g2d;
+  logic [8:0][12:0]  level1_window;
+  logic              coarse_valid;
+  logic              coarse_sel;
+  logic [9*13-1:0]   coarse_window;
+  logic [11:0]       coarse_intensity;
+  logic [7:0]        coarse_a;
+  logic [9:0]        coarse_b;
+  logic [3:0]        coarse_s;
+  logic              coarse_out_valid;
+  logic              coarse_out_sel;
+  logic signed [12:0] coarse_out;
+
+  dnr_level_window u_level_window (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .reset_active      (reset_active),
+    .advance           (advance_coarse),
+    .input_column      (input_column),
+    .row_history       (row_history),
+    .width             (width),
+    .level             (level),
+    .gauss1            (gauss1),
+    .gauss2            (gauss2),
+    .filtered          (coarse_out),
+    .level1_intensity  (expanded_g2d),
+    .level1_window     (level1_window),
+    .reduce_load       (reduce1_load),
+    .reduce_column     (reduce1_column),
+    .reduce_last_centre(reduce1_last_centre),
+    .reduce_taps       (reduce1_taps),
+    .expand1_load      (expand_g1_load),
+    .expand1_column    (expand_g1_column),
+    .expand1_odd_row   (expand_g1_odd_row),
+    .expand1_taps      (expand_g1_taps),
+    .gauss1_shift      (gauss1_shift),
+    .gauss1_lap        (gauss1_lap),
+    .expand2_load      (expand_g2_load),
+    .expand2_column    (expand_g2_column),
+    .expand2_odd_row   (expand_g2_odd_row),
+    .expand2_taps      (expand_g2_taps),
+    .expand3_load      (expand_g2d_load),
+    .expand3_column    (expand_g2d_column),
+    .expand3_odd_row   (expand_g2d_odd_row),
+    .expand3_taps      (expand_g2d_taps),
+    .last_level1_column(last_level1_column),
+    .last_level2_column(last_level2_column),
+    .filter_valid_q    (coarse_valid),
+    .filter_sel_q      (coarse_sel),
+    .filter_window_q   (coarse_window),
+    .filter_intensity_q(coarse_intensity),
+    .filter_a_q        (coarse_a),
+    .filter_b_q        (coarse_b),
+    .filter_s_q        (coarse_s)
+  );
+
+  // G2
+  dnr_reduce #(.STEP(2)) u_reduce1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_coarse),
+    .load        (reduce1_load),
+    .column      (reduce1_column),
+    .last_centre (reduce1_last_centre),
+    .taps        (reduce1_taps),
+    .reduced_q   (gauss2)
+  );
+
+  // L0
+  logic [11:0]        expanded_g1;
+  logic signed [12:0] lap0;
+
+  dnr_expand #(.STEP(1)) u_expand_g1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_front),
+    .load        (expand_g1_load),
+    .column      (expand_g1_column),
+    .last_column (last_level1_column),
+    .odd_row     (expand_g1_odd_row),
+    .taps        (expand_g1_taps),
+    .new_q       (),
+    .expanded_q  (expanded_g1)
+  );
+
+  dnr_laplacian #(.DEPTH(10)) u_laplacian0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_front),
+    .shift       (1'b1),
+    .gauss       (lap_g0),
+    .expanded    (expanded_g1),
+    .laplacian_q (lap0)
+  );
+
+  // L1
+  logic [11:0]        expanded_g2;
+  logic signed [12:0] lap1;
+
+  dnr_expand #(.STEP(2)) u_expand_g2 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_coarse),
+    .load        (expand_g2_load),
+    .column      (expand_g2_column),
+    .last_column (last_level2_column),
+    .odd_row     (expand_g2_odd_row),
+    .taps        (expand_g2_taps),
+    .new_q       (),
+    .expanded_q  (expanded_g2)
+  );
+
+  dnr_laplacian #(.DEPTH(7)) u_laplacian1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_coarse),
+    .shift       (gauss1_shift),
+    .gauss       (gauss1_lap),
+    .expanded    (expanded_g2),
+    .laplacian_q (lap1)
+  );
+
+  // COARSE FILTER
+  dnr_range_filter #(.TABLES(2), .FIRST_TABLE(2'd1)) u_filter_coarse (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_coarse),
+    .in_valid    (coarse_valid),
+    .in_sel      (coarse_sel),
+    .in_window   (coarse_window),
+    .in_intensity(coarse_intensity),
+    .in_a        (coarse_a),
+    .in_b        (coarse_b),
+    .in_s        (coarse_s),
+    .out_valid   (coarse_out_valid),
+    .out_sel     (coarse_out_sel),
+    .out_sample  (coarse_out),
+    .tbl_wr      (tbl_wr),
+    .tbl_sel     (tbl_sel),
+    .tbl_word    (tbl_word),
+    .tbl_wstrb   (tbl_wstrb),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_rd_sel  (tbl_rd_sel),
+    .tbl_rd_word (tbl_rd_word),
+    .tbl_rdata   (coarse_tbl_rdata)
+  );
+
+  // G1'
+  logic [11:0] denoised1;
+  logic        expand_g2d_shift;
+
+  dnr_expand #(.STEP(2)) u_expand_g2d (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_coarse),
+    .load        (expand_g2d_load),
+    .column      (expand_g2d_column),
+    .last_column (last_level2_column),
+    .odd_row     (expand_g2d_odd_row),
+    .taps        (expand_g2d_taps),
+    .expanded_q  (expanded_g2d),
+    .new_q       (expand_g2d_shift)
+  );
+
+  dnr_reconstruct #(.DEPTH(6)) u_reconstruct1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_coarse),
+    .shift       (expand_g2d_shift),
+    .expanded    (expanded_g2d),
+    .laplacian   (coarse_out),
+    .gauss_q     (denoised1)
+  );
+
+  // LAPLACIAN DELAY
+  logic              fine_valid;
+  logic [9*13-1:0]   fine_window;
+  logic [7:0]        fine_a;
+  logic [9:0]        fine_b;
+  logic [3:0]        fine_s;
+  logic              expand_g1d_load;
+  logic [7:0]        expand_g1d_column;
+  logic              expand_g1d_odd_row;
+  logic [2:0][11:0]  expand_g1d_taps;
+
+  dnr_lap_delay u_lap_delay (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .reset_active   (reset_active),
+    .advance        (advance_fine),
+    .input_column   (input_column),
+    .row_history    (row_history),
+    .width          (width),
+    .level          (level),
+    .lap0           (lap0),
+    .lap1           (lap1),
+    .denoised1      (denoised1),
+    .fine_valid     (fine_valid),
+    .fine_window    (fine_window),
+    .fine_a         (fine_a),
+    .fine_b         (fine_b),
+    .fine_s         (fine_s),
+    .level1_window_q(level1_window),
+    .expand_load    (expand_g1d_load),
+    .expand_column  (expand_g1d_column),
+    .expand_odd_row (expand_g1d_odd_row),
+    .expand_taps    (expand_g1d_taps)
+  );
+
+  // FINE FILTER AND G0'
+  logic [11:0]        expanded_g1d;
+  logic signed [12:0] fine_out;
+  logic [11:0]        denoised0;
+
+  dnr_expand #(.STEP(1)) u_expand_g1d (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_fine),
+    .load        (expand_g1d_load),
+    .column      (expand_g1d_column),
+    .last_column (last_level1_column),
+    .odd_row     (expand_g1d_odd_row),
+    .taps        (expand_g1d_taps),
+    .new_q       (),
+    .expanded_q  (expanded_g1d)
+  );
+
+  dnr_range_filter #(.TABLES(1), .FIRST_TABLE(2'd0)) u_filter_fine (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_fine),
+    .in_valid    (fine_valid),
+    .in_sel      (1'b0),
+    .in_window   (fine_window),
+    .in_intensity(expanded_g1d),
+    .in_a        (fine_a),
+    .in_b        (fine_b),
+    .in_s        (fine_s),
+    .out_valid   (),
+    .out_sel     (),
+    .out_sample  (fine_out),
+    .tbl_wr      (tbl_wr),
+    .tbl_sel     (tbl_sel),
+    .tbl_word    (tbl_word),
+    .tbl_wstrb   (tbl_wstrb),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_rd_sel  (tbl_rd_sel),
+    .tbl_rd_word (tbl_rd_word),
+    .tbl_rdata   (fine_tbl_rdata)
+  );
+
+  dnr_reconstruct #(.DEPTH(10)) u_reconstruct0 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance_fine),
+    .shift       (1'b1),
+    .expanded    (expanded_g1d),
+    .laplacian   (fine_out),
+    .gauss_q     (denoised0)
   );
 
   // REMOSAIC
@@ -211,16 +523,18 @@ module fowler_dnr (
   logic       out_last;
   logic       out_frame_last;
 
-  dnr_remosaic #(.COLUMN_LAG(5)) u_remosaic (
+  dnr_remosaic u_remosaic (
     .clk           (clk),
     .scan_en       (scan_en),
     .reset_active  (reset_active),
     .advance       (advance_output),
     .input_column  (input_column),
     .row_history   (row_history),
-    .height        (height),
     .width         (width),
-    .gauss         (lap_g0),
+    .diff          (diff),
+    .gradient_load (expand_g1d_load),
+    .gradient_taps (expand_g1d_taps),
+    .gauss         (denoised0),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_user      (out_user),
