@@ -109,6 +109,8 @@ module dnr_stream_in (
   logic [6:0]  width_next;
   logic        in_picture_next;
   logic        source_valid_next;
+  logic [6:0]  period_next;
+  logic        accept_next;
 
   // ROW ENTRY
   logic [12:0] rows_below;
@@ -156,7 +158,7 @@ module dnr_stream_in (
       count_q <= count_next;
       read_pointer_q <= read_pointer_q ^ pop;
       write_pointer_q <= write_pointer_q ^ push;
-      ready_q <= count_next != 2'd2;
+      ready_q <= (count_next != 2'd2) & accept_next;
     end
   end
 
@@ -239,6 +241,19 @@ module dnr_stream_in (
         else if (!blank_done) blank_rows_next = blank_rows_q + 5'd1;
       end
     end
+  end
+
+  // ACCEPT WINDOW
+  // A pixel is taken only for the position after the next one, so the buffer never holds pixels
+  // of the next row during blank or padded columns. With W < 128 s_axis_tready is then high for
+  // exactly W advances of every row and low for the other 128 - W.
+  assign period_next = width_next < 7'd32 ? 7'd32 : width_next;
+
+  always_comb begin
+    if (column_next == 8'd0) accept_next = ~(frame_on_next & fill_next);
+    else if (column_next == {period_next[5:0] - 6'd1, 2'b11}) accept_next = 1'b1;
+    else if (~slot_frame_next | pad_next | fill_next) accept_next = 1'b0;
+    else accept_next = {1'b0, column_next[7:2]} < width_next ? (column_next[1:0] != 2'b11) | ({1'b0, column_next[7:2]} != width_next - 7'd1) : 1'b0;
   end
 
   assign discard_next = (discard_q | (advance & long_line)) & ~(head_valid & head_user) & ~(drop & head_last);
