@@ -161,11 +161,11 @@ module fowler_dnr_tb;
   endfunction
 
   // CLOCKS
-  // One process makes both clocks and runs the stream engine and the monitors at fixed points of each clk cycle:
-  // registered outputs are sampled and the stream inputs driven at T/8, test sequences drive at T/4, and every
-  // output is judged at T/2, just before the falling edge. ctrl_clk rises with every other rising edge of clk.
+  // One process makes both clocks and runs the stream engine and the monitors. Every output is judged just before
+  // the rising edge that samples it; at the falling edge the registered outputs are sampled and then the stream
+  // inputs are driven. Test sequences drive at a quarter period after the rising edge. ctrl_clk rises with every
+  // other rising edge of clk.
   realtime half_period;
-  realtime early_offset;
   realtime drive_offset;
   realtime ctrl_sample_offset;   // AXI4-Lite channels judge their handshakes here, after a ctrl_clk rising edge
 
@@ -179,20 +179,10 @@ module fowler_dnr_tb;
     if (half_ps < 8)
       half_ps = 8;
     half_period = half_ps * 1ps;
-    early_offset = (half_ps / 4) * 1ps;
     drive_offset = (half_ps / 2) * 1ps;
     ctrl_sample_offset = (7 * half_ps / 2) * 1ps;
     #(half_period);
     forever begin
-      clk = 1'b1;
-      ctrl_clk = ~ctrl_clk;
-      cycle = cycle + 1;
-      if (ctrl_clk)
-        ctrl_cycle = ctrl_cycle + 1;
-      #(early_offset);
-      stream_early();
-      stream_drive();
-      #(half_period - early_offset);
       stream_sample();
       if (!ctrl_clk)
         ctrl_sample();
@@ -200,6 +190,14 @@ module fowler_dnr_tb;
         fail($sformatf("watchdog: no handshake on any port for %0d cycles", PROGRESS_LIMIT));
       if (cycle > CYCLE_LIMIT)
         fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
+      clk = 1'b1;
+      ctrl_clk = ~ctrl_clk;
+      cycle = cycle + 1;
+      if (ctrl_clk)
+        ctrl_cycle = ctrl_cycle + 1;
+      #(half_period);
+      stream_early();
+      stream_drive();
       clk = 1'b0;
       #(half_period);
     end
@@ -375,9 +373,13 @@ module fowler_dnr_tb;
   int frame_first_row [MAX_FRAMES];
   int stalled_edges = 0;
   int stall_accepts = 0;
-  int frame_beat = 0;            // beats of the current input frame so far
-  int frame_start_gap = -1;      // tready low cycles around the start of a frame of another width
-  int frame_start_limit = 0;
+  int window_beats = BUFFER_DEPTH + 1;   // beats since the last line ended, while its tready window is open
+  int window_gap = 0;
+  int window_stretches = 0;
+  int window_limit = 0;
+  bit window_exact = 1;
+  int window_row = 0;
+  int window_frame = 0;
   logic [PHASES-1:0] stall_phases = '0;
   logic [PHASES-1:0] single_stall_phases = '0;
   logic [PHASES-1:0] gap_phases = '0;
@@ -583,33 +585,37 @@ module fowler_dnr_tb;
     int old_width;
     beat = input_beats[input_next];
 
-    // tready rules of an unstalled, steady stream. At a change of width the long low stretch may fall after the
-    // first or second beat of the new frame, since tready is registered.
+    // tready rules of an unstalled, steady stream. The low stretch after a line may start up to two beats late,
+    // since tready is registered and the buffer behind it takes the beats in flight, so the gaps before the first
+    // three beats after a line are judged together: one stretch of the blank columns, or at a change of width any
+    // stretches up to the drain limit.
     if (timing_rules && previous_input_edge >= 0 && input_frame >= 0) begin
       gap = edge_number - previous_input_edge - 1;
-      old_width = frame_width[input_frame];
-      padding = MIN_PERIOD - old_width > 0 ? MIN_PERIOD - old_width : 0;
-      if (beat[11] && frames_started < frame_count && frame_width[frames_started] != old_width) begin
-        frame_start_gap = gap;
-        frame_start_limit = padding + DRAIN_ROWS * row_period(old_width);
-      end else if (frame_start_gap >= 0 && frame_beat < BUFFER_DEPTH) begin
-        frame_start_gap += gap;
-        if (frame_beat == BUFFER_DEPTH - 1) begin
-          if (frame_start_gap > frame_start_limit)
-            fail($sformatf("s_axis_tready low for %0d cycles at the start of frame %0d of another width, more than %0d rows",
-                           frame_start_gap, input_frame, DRAIN_ROWS));
-          frame_start_gap = -1;
-        end
-      end else if (!previous_input_last) begin
+      if (previous_input_last) begin
+        old_width = frame_width[input_frame];
+        padding = MIN_PERIOD - old_width > 0 ? MIN_PERIOD - old_width : 0;
+        window_beats = 0;
+        window_gap = 0;
+        window_stretches = 0;
+        window_exact = !(beat[11] && frames_started < frame_count && frame_width[frames_started] != old_width);
+        window_limit = window_exact ? padding : padding + DRAIN_ROWS * row_period(old_width);
+      end
+      if (window_beats <= BUFFER_DEPTH) begin
+        window_gap += gap;
         if (gap != 0)
-          fail($sformatf("s_axis_tready low for %0d cycles inside line %0d of frame %0d, before column %0d", gap,
-                         input_row, input_frame, input_column + 1));
-      end else if (gap != padding) begin
-        fail($sformatf("s_axis_tready low for %0d cycles after line %0d of frame %0d, expected %0d", gap, input_row,
-                       input_frame, padding));
+          window_stretches++;
+        if (window_beats == BUFFER_DEPTH && window_exact && (window_gap != window_limit || window_stretches > 1))
+          fail($sformatf("s_axis_tready low for %0d cycles in %0d stretches after line %0d of frame %0d, expected one of %0d",
+                         window_gap, window_stretches, window_row, window_frame, window_limit));
+        if (window_beats == BUFFER_DEPTH && !window_exact && window_gap > window_limit)
+          fail($sformatf("s_axis_tready low for %0d cycles at a change of width after frame %0d, more than %0d rows",
+                         window_gap, window_frame, DRAIN_ROWS));
+        window_beats++;
+      end else if (gap != 0) begin
+        fail($sformatf("s_axis_tready low for %0d cycles inside line %0d of frame %0d, before column %0d", gap,
+                       input_row, input_frame, input_column + 1));
       end
     end
-
     // position of the beat
     if (beat[11]) begin
       if (frames_started > 0 && frames_started < frame_count && frames_programmed < frames_started)
@@ -621,7 +627,6 @@ module fowler_dnr_tb;
       frames_started++;
       input_row = 0;
       input_column = 0;
-      frame_beat = 0;
     end else if (previous_input_last) begin
       input_row++;
       input_column = 0;
@@ -633,8 +638,10 @@ module fowler_dnr_tb;
       rows_started++;
     end
     present_column = beat[10] ? 0 : input_column + 1;
-    if (!beat[11])
-      frame_beat++;
+    if (beat[10]) begin
+      window_row = input_row;
+      window_frame = input_frame;
+    end
 
     // Only the buffer behind s_axis_tready takes beats once the stall has frozen the pipeline.
     if (stalled_edges >= 2)
@@ -660,9 +667,9 @@ module fowler_dnr_tb;
     if (core_armed) begin
       // registered outputs
       if (s_axis_tready !== early_s_ready)
-        fail("s_axis_tready moved after the inputs changed in mid-cycle; it must come from a register");
+        fail("s_axis_tready moved after the inputs changed at the falling edge; it must come from a register");
       if ({m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata} !== early_m)
-        fail("m_axis outputs moved after the inputs changed in mid-cycle; they must come from registers");
+        fail("m_axis outputs moved after the inputs changed at the falling edge; they must come from registers");
       if (m_axis_tdata[15:10] != 6'h00)
         fail($sformatf("m_axis_tdata bits 15:10 are %02h, not zero", m_axis_tdata[15:10]));
 
@@ -733,8 +740,7 @@ module fowler_dnr_tb;
     output_pixel = 0;
     frames_done = 0;
     rows_started = 0;
-    frame_beat = 0;
-    frame_start_gap = -1;
+    window_beats = BUFFER_DEPTH + 1;
   endfunction
 
   // AXI4-LITE MONITOR
