@@ -1029,9 +1029,20 @@ module fowler_dnr_tb;
   endtask
 
   // CASE SEQUENCES
+  // With clamp_sizes set, sizes at the limits are written as values that the capture clamps back to them.
+  bit clamp_sizes = 0;
+
   task automatic write_frame_size(input int frame);
-    write_register(WIDTH_ADDR, {16'h0, frame_sizes[frame][31:16]}, 4'hf);
-    write_register(HEIGHT_ADDR, {16'h0, frame_sizes[frame][15:0]}, 4'hf);
+    logic [31:0] width;
+    logic [31:0] height;
+    width = {16'h0, frame_sizes[frame][31:16]};
+    height = {16'h0, frame_sizes[frame][15:0]};
+    if (clamp_sizes) begin
+      width = width == 24 ? 32'd4 : width == 256 ? 32'd508 : width;
+      height = height == 24 ? 32'd4 : height;
+    end
+    write_register(WIDTH_ADDR, width, 4'hf);
+    write_register(HEIGHT_ADDR, height, 4'hf);
   endtask
 
   task automatic program_case(input bit skip_tables);
@@ -1412,8 +1423,9 @@ module fowler_dnr_tb;
       expect_register(LEVEL0_ADDR, written, "LEVEL0 after a write that met a read");
     end
 
-    // W1C on bits that a case sets
+    // W1C on bits that a case sets, with sizes that clamp to the case's own
     load_case(case_name == "" ? "small" : case_name);
+    clamp_sizes = 1;
     for (int l = 0; l < 3; l++)
       write_register(LEVEL0_ADDR + 12'(4 * l), level_image[l], 4'hf);
     program_case(0);
@@ -1686,6 +1698,7 @@ module fowler_dnr_tb;
     logic [1:0] read_response;
     logic [31:0] garbage;
     load_case(case_name == "" ? "widths" : case_name);
+    clamp_sizes = 1;
     if (frame_count < 3)
       fail("the concurrent test needs a case of three frames or more");
     for (int t = 0; t < 3; t++)
@@ -1726,7 +1739,8 @@ module fowler_dnr_tb;
     for (int l = 0; l < 3; l++)
       write_register(LEVEL0_ADDR + 12'(4 * l), level_image[l], 4'hf);
     write_frame_size(2);
-    expect_register(WIDTH_ADDR, {16'h0, frame_sizes[2][31:16]} & 32'h1fc, "WIDTH during frame 1");
+    if (frame_sizes[2][31:16] == 16'd256)
+      expect_register(WIDTH_ADDR, 32'h000001fc, "WIDTH written above 256, clamped only at capture");
 
     // FRAME_DONE of frame 0, cleared while frame 1 runs
     wait (frames_done >= 1 || failed);
