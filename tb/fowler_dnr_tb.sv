@@ -1215,7 +1215,7 @@ module fowler_dnr_tb;
       fail($sformatf("STATUS reads %08h after every bit was cleared", status));
   endtask
 
-  // Core reset from a clk drive point: hold rst_n low for the given cycles and start the case again behind it.
+  // Core reset from a clk drive point; the case starts again from its first beat once the reset is sampled.
   task automatic core_reset_begin();
     clk_drive_point();
     rst_n = 0;
@@ -1717,7 +1717,7 @@ module fowler_dnr_tb;
     if (status[0])
       fail("STATUS.IDLE is 1 during frame 0");
 
-    // scalar settings changed during frame 1 and put back previous_value frame 2
+    // scalar settings changed during frame 1 and put back before frame 2
     wait (frames_started >= 2 || failed);
     wait_programmer();
     for (int l = 0; l < 3; l++) begin
