@@ -20,13 +20,12 @@ module dnr_expand #(
   logic             shift_clk;
   logic             out_clk;
   logic [STEP:0]    phase_q;        // phase_q[0]: even output now, phase_q[STEP]: odd output now
-  logic [7:0]       vertical_column_q;
+  logic             vertical_first_q;
+  logic             vertical_last_q;
   logic [14:0]      vertical_q;
   logic [1:0][14:0] history_q;
-  logic [1:0][7:0]  column_q;
-  logic             even_first;
-  logic             even_last;
-  logic             odd_last;
+  logic [1:0]       first_q;        // history 0 holds the first coarse column
+  logic [1:0]       last_q;         // history 0 or 1 holds the last coarse column
   logic [14:0]      even_left;
   logic [14:0]      even_right;
   logic [14:0]      odd_right;
@@ -67,7 +66,8 @@ module dnr_expand #(
   end
 
   always_ff @(posedge stage_clk) begin
-    vertical_column_q <= column;
+    vertical_first_q <= column == 8'd0;
+    vertical_last_q <= column == last_column;
     if (odd_row) vertical_q <= {1'b0, taps[1], 2'd0} + {1'b0, taps[2], 2'd0};
     else vertical_q <= 15'(taps[0]) + 15'(taps[2]) + {1'b0, taps[1], 2'd0} + {2'd0, taps[1], 1'b0};
   end
@@ -75,17 +75,15 @@ module dnr_expand #(
   // HORIZONTAL WINDOW
   always_ff @(posedge shift_clk) begin
     history_q <= {history_q[0], vertical_q};
-    column_q <= {column_q[0], vertical_column_q};
+    first_q <= {first_q[0], vertical_first_q};
+    last_q <= {last_q[0], vertical_last_q};
   end
 
   // Even outputs are centred on history 0 while vertical_q is the right neighbour; odd outputs
   // come STEP advances later from history 1 and 0. Columns past the edge repeat the edge column.
-  assign even_first = column_q[0] == 8'd0;
-  assign even_last = column_q[0] == last_column;
-  assign odd_last = column_q[1] == last_column;
-  assign even_left = even_first ? history_q[0] : history_q[1];
-  assign even_right = even_last ? history_q[0] : vertical_q;
-  assign odd_right = odd_last ? history_q[1] : history_q[0];
+  assign even_left = first_q[0] ? history_q[0] : history_q[1];
+  assign even_right = last_q[0] ? history_q[0] : vertical_q;
+  assign odd_right = last_q[1] ? history_q[1] : history_q[0];
   assign even_sum = 18'(even_left) + 18'(even_right) + {1'b0, history_q[0], 2'd0} + {2'd0, history_q[0], 1'b0};
   assign odd_sum = {1'b0, history_q[1], 2'd0} + {1'b0, odd_right, 2'd0};
   assign total = (phase_q[0] ? even_sum : odd_sum) + 18'd32;

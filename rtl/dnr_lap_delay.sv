@@ -105,7 +105,7 @@ module dnr_lap_delay (
     .column_q(l1_insert_col), .valid_q(l1_insert_valid), .parity_q(), .row_q(l1_insert_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(l1_insert_tag), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(54)) u_tap_position (
+  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(53)) u_tap_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(tap_col), .valid_q(), .parity_q(), .row_q(tap_row), .top_q(tap_top), .bottom_q(tap_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(tap_tag), .g2_tag_q());
@@ -130,7 +130,7 @@ module dnr_lap_delay (
     .column_q(lap_window_col), .valid_q(), .parity_q(), .row_q(), .top_q(lap_window_top),
     .bottom_q(lap_window_bottom), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(58)) u_fine_position (
+  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(57)) u_fine_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(fine_col), .valid_q(fine_row_valid), .parity_q(fine_parity), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
@@ -307,8 +307,19 @@ module dnr_lap_delay (
     end
   end
 
-  assign fine_valid = fine_row_valid & (fine_col <= last_fine_column);
-  assign {fine_s, fine_b, fine_a} = level[fine_parity][21:0];
+  // The filter's valid and settings are registered one column ahead, so that its first stage
+  // starts from registers.
+  logic        fine_valid_q;
+  logic [21:0] fine_setting_q;
+
+  always_ff @(posedge stage_clk) begin
+    if (reset_active) fine_valid_q <= 1'b0;
+    else fine_valid_q <= fine_row_valid & (fine_col <= last_fine_column);
+    fine_setting_q <= level[fine_parity][21:0];
+  end
+
+  assign fine_valid = fine_valid_q;
+  assign {fine_s, fine_b, fine_a} = fine_setting_q;
 
   // LEVEL-1 WORDS
   // A word holds two level-1 columns, each with three L1 rows and two G1' rows in the fields of
@@ -353,7 +364,7 @@ module dnr_lap_delay (
   logic [11:0] denoised_late_q;
 
   always_ff @(posedge stage_clk) begin
-    if (tap_col[0] == 1'b1) denoised_late_q <= denoised1;
+    if (tap_col[0] == 1'b0) denoised_late_q <= denoised1;
   end
 
   always_comb begin
@@ -402,27 +413,40 @@ module dnr_lap_delay (
 
   // G1' TAPS
   // Rows m-1, m and m+1 for an even row, else m and m+1, clamped to the frame. For an even row
-  // m+1 is the row being made now.
+  // m+1 is the row being made now. The selects come from a position one column ahead.
+  logic [7:0]  tap_col_q;
+  logic        tap_field_q;       // G1' field of row m
+  logic        tap_up_other_q;    // row m-1 is in the other field
+  logic        tap_down_other_q;  // row m+1 is in the other field
+  logic        tap_down_new_q;    // row m+1 is the one being made
+  logic        tap_odd_q;
   logic [62:0] tap_column;
   logic [11:0] tap_same;
   logic [11:0] tap_other;
-  logic        tap_other_field;
 
-  assign tap_column = tap_col[1] ? pair_q[4][125:63] : pair_q[4][62:0];
-  assign tap_same = tap_column[39 + 12*tap_tag[0] +: 12];
-  assign tap_other_field = ~tap_tag[0];
-  assign tap_other = tap_column[39 + 12*tap_other_field +: 12];
+  always_ff @(posedge stage_clk) begin
+    tap_col_q <= tap_col;
+    tap_field_q <= tap_tag[0];
+    tap_up_other_q <= tap_top[3:1] != 3'd0;
+    tap_down_other_q <= (tap_bottom[3:1] != 3'd0) & tap_row[0];
+    tap_down_new_q <= (tap_bottom[3:1] != 3'd0) & ~tap_row[0];
+    tap_odd_q <= tap_row[0];
+  end
 
-  assign expand_load = ~tap_col[0];
-  assign expand_column = {1'b0, tap_col[7:1]};
-  assign expand_odd_row = tap_row[0];
+  assign tap_column = tap_col_q[1] ? pair_q[4][125:63] : pair_q[4][62:0];
+  assign tap_same = tap_field_q ? tap_column[62:51] : tap_column[50:39];
+  assign tap_other = tap_field_q ? tap_column[50:39] : tap_column[62:51];
+
+  assign expand_load = ~tap_col_q[0];
+  assign expand_column = {1'b0, tap_col_q[7:1]};
+  assign expand_odd_row = tap_odd_q;
   assign expand_taps[1] = tap_same;
-  assign expand_taps[0] = (tap_top[3:1] == 3'd0) ? tap_same : tap_other;
+  assign expand_taps[0] = tap_up_other_q ? tap_other : tap_same;
 
   always_comb begin
-    if (tap_bottom[3:1] == 3'd0) expand_taps[2] = tap_same;
-    else if (tap_row[0]) expand_taps[2] = tap_other;
-    else expand_taps[2] = denoised_late_q;
+    if (tap_down_new_q) expand_taps[2] = denoised_late_q;
+    else if (tap_down_other_q) expand_taps[2] = tap_other;
+    else expand_taps[2] = tap_same;
   end
 
 endmodule

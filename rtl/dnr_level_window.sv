@@ -144,17 +144,17 @@ module dnr_level_window (
     .column_q(l1_write_column), .valid_q(l1_write_valid), .parity_q(), .row_q(l1_write_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(l1_write_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(7), .COLUMN_LAG(10)) u_reduce_position (
+  dnr_position #(.ROW_LAG(7), .COLUMN_LAG(9)) u_reduce_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(reduce_col), .valid_q(), .parity_q(), .row_q(), .top_q(reduce_top), .bottom_q(reduce_bottom),
     .lap_tag_q(), .g1_tag_q(reduce_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(5), .COLUMN_LAG(10)) u_expand1_position (
+  dnr_position #(.ROW_LAG(5), .COLUMN_LAG(9)) u_expand1_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(expand1_col), .valid_q(), .parity_q(), .row_q(expand1_row), .top_q(expand1_top), .bottom_q(expand1_bottom),
     .lap_tag_q(), .g1_tag_q(expand1_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(11), .COLUMN_LAG(10)) u_lap1_position (
+  dnr_position #(.ROW_LAG(11), .COLUMN_LAG(9)) u_lap1_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(lap1_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(lap1_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
@@ -245,11 +245,25 @@ module dnr_level_window (
 
   // G1 TAPS
   // The reduce takes G1 rows 2k-2 .. 2k+2, the expand rows m-1 .. m+1, clamped to the frame.
-  // A row not yet in the line is the one arriving now.
-  logic [2:0] reduce_top_rows;
-  logic [2:0] reduce_bottom_rows;
-  logic [2:0] expand1_top_rows;
-  logic [2:0] expand1_bottom_rows;
+  // A row not yet in the line is the one arriving now. The field selects are worked out from
+  // positions one column ahead and registered with the line word.
+  logic [2:0]       reduce_top_rows;
+  logic [2:0]       reduce_bottom_rows;
+  logic [4:0][2:0]  reduce_field;
+  logic [4:0]       reduce_arriving;
+  logic [4:0][2:0]  reduce_field_q;
+  logic [4:0]       reduce_arriving_q;
+  logic [7:0]       reduce_col_q;
+  logic [2:0]       expand1_top_rows;
+  logic [2:0]       expand1_bottom_rows;
+  logic [2:0][2:0]  expand1_field;
+  logic             expand1_arriving;
+  logic [2:0][2:0]  expand1_field_q;
+  logic             expand1_arriving_q;
+  logic             expand1_odd_q;
+  logic [7:0]       expand1_col_q;
+  logic [2:0]       lap1_field_q;
+  logic [7:0]       lap1_col_q;
 
   assign reduce_top_rows = reduce_top[3:1];
   assign reduce_bottom_rows = reduce_bottom[3:1];
@@ -260,32 +274,50 @@ module dnr_level_window (
       offset = 4'(tap - 2);
       if (offset < -$signed({1'b0, reduce_top_rows})) offset = -$signed({1'b0, reduce_top_rows});
       if (offset > $signed({1'b0, reduce_bottom_rows})) offset = $signed({1'b0, reduce_bottom_rows});
-      if (offset == 4'sd2) reduce_taps[tap] = l1_incoming_q;
-      else reduce_taps[tap] = field5(l1_word_q, ring5(reduce_tag, offset[2:0]));
+      reduce_arriving[tap] = offset == 4'sd2;
+      reduce_field[tap] = ring5(reduce_tag, offset[2:0]);
     end
   end
 
-  assign reduce_load = ~reduce_col[0];
-  assign reduce_column = {1'b0, reduce_col[7:1]};
-  assign reduce_last_centre = {width, 1'b0} - 8'd2;
-
   assign expand1_top_rows = expand1_top[3:1];
   assign expand1_bottom_rows = expand1_bottom[3:1];
-  assign expand1_odd_row = expand1_row[0];
-  assign expand1_load = ~expand1_col[0];
-  assign expand1_column = {1'b0, expand1_col[7:1]};
 
   always_comb begin
-    expand1_taps[1] = field5(l1_word_q, expand1_tag);
-    if (expand1_top_rows == 3'd0) expand1_taps[0] = expand1_taps[1];
-    else expand1_taps[0] = field5(l1_word_q, ring5(expand1_tag, -3'sd1));
-    if (expand1_bottom_rows == 3'd0) expand1_taps[2] = expand1_taps[1];
-    else if (expand1_row[0]) expand1_taps[2] = field5(l1_word_q, ring5(expand1_tag, 3'sd1));
-    else expand1_taps[2] = l1_incoming_q;
+    expand1_field[1] = expand1_tag;
+    expand1_field[0] = (expand1_top_rows == 3'd0) ? expand1_tag : ring5(expand1_tag, -3'sd1);
+    expand1_field[2] = (expand1_bottom_rows == 3'd0) ? expand1_tag : ring5(expand1_tag, 3'sd1);
+    expand1_arriving = (expand1_bottom_rows != 3'd0) & ~expand1_row[0];
   end
 
-  assign gauss1_shift = ~lap1_col[0];
-  assign gauss1_lap = field5(l1_word_q, lap1_tag);
+  always_ff @(posedge stage_clk) begin
+    reduce_field_q <= reduce_field;
+    reduce_arriving_q <= reduce_arriving;
+    reduce_col_q <= reduce_col;
+    expand1_field_q <= expand1_field;
+    expand1_arriving_q <= expand1_arriving;
+    expand1_odd_q <= expand1_row[0];
+    expand1_col_q <= expand1_col;
+    lap1_field_q <= lap1_tag;
+    lap1_col_q <= lap1_col;
+  end
+
+  always_comb begin
+    for (int tap = 0; tap < 5; tap++) begin
+      reduce_taps[tap] = reduce_arriving_q[tap] ? l1_incoming_q : field5(l1_word_q, reduce_field_q[tap]);
+    end
+    expand1_taps[0] = field5(l1_word_q, expand1_field_q[0]);
+    expand1_taps[1] = field5(l1_word_q, expand1_field_q[1]);
+    expand1_taps[2] = expand1_arriving_q ? l1_incoming_q : field5(l1_word_q, expand1_field_q[2]);
+  end
+
+  assign reduce_load = ~reduce_col_q[0];
+  assign reduce_column = {1'b0, reduce_col_q[7:1]};
+  assign reduce_last_centre = {width, 1'b0} - 8'd2;
+  assign expand1_odd_row = expand1_odd_q;
+  assign expand1_load = ~expand1_col_q[0];
+  assign expand1_column = {1'b0, expand1_col_q[7:1]};
+  assign gauss1_shift = ~lap1_col_q[0];
+  assign gauss1_lap = field5(l1_word_q, lap1_field_q);
 
   // G2 LINE
   // Rows 0 to 2 hold G2 and rows 3 to 5 hold G2', by ring tag, 32 words of two samples each.

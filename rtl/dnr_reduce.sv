@@ -19,10 +19,11 @@ module dnr_reduce #(
   logic             shift_q;
   logic             sum_q;
   logic [15:0]      vertical_q;
-  logic [7:0]       vertical_column_q;
+  logic             vertical_first_q;
+  logic             vertical_last_q;
   logic [3:0][15:0] history_q;      // columns -1 .. -4 behind vertical_q
-  logic [1:0][7:0]  column_q;       // columns of history 0 and 1
-  logic [7:0]       centre;
+  logic [1:0]       first_q;        // history 0 or 1 holds the first column
+  logic [1:0]       last_q;         // history 0 or 1 holds the last centre
   logic [15:0]      left_outer;
   logic [15:0]      left_inner;
   logic [15:0]      right_inner;
@@ -64,7 +65,8 @@ module dnr_reduce #(
   end
 
   always_ff @(posedge stage_clk) begin
-    vertical_column_q <= column;
+    vertical_first_q <= column == 8'd0;
+    vertical_last_q <= column == last_centre;
     vertical_q <= 16'(taps[0]) + 16'(taps[4]) + {2'd0, taps[1], 2'd0} + {2'd0, taps[3], 2'd0}
                   + {2'd0, taps[2], 2'd0} + {3'd0, taps[2], 1'b0};
   end
@@ -72,15 +74,15 @@ module dnr_reduce #(
   // HORIZONTAL WINDOW
   always_ff @(posedge shift_clk) begin
     history_q <= {history_q[2:0], vertical_q};
-    column_q <= {column_q[0], vertical_column_q};
+    first_q <= {first_q[0], vertical_first_q};
+    last_q <= {last_q[0], vertical_last_q};
   end
 
   // The centre is history 1. Columns past the frame edge repeat the edge column.
-  assign centre = column_q[1];
-  assign right_outer = centre == last_centre ? history_q[0] : vertical_q;
+  assign right_outer = last_q[1] ? history_q[0] : vertical_q;
   assign right_inner = history_q[0];
-  assign left_inner = centre == 8'd0 ? history_q[1] : history_q[2];
-  assign left_outer = centre == 8'd0 ? history_q[1] : history_q[3];
+  assign left_inner = first_q[1] ? history_q[1] : history_q[2];
+  assign left_outer = first_q[1] ? history_q[1] : history_q[3];
 
   // SUMS
   always_ff @(posedge shift_clk) begin

@@ -74,12 +74,12 @@ module dnr_remosaic (
     .column_q(cell_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(57)) u_steer_position (
+  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(56)) u_steer_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(steer_col), .valid_q(steer_valid), .parity_q(), .row_q(steer_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
-  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(68)) u_pick_position (
+  dnr_position #(.ROW_LAG(17), .COLUMN_LAG(67)) u_pick_position (
     .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
     .column_q(pick_col), .valid_q(), .parity_q(), .row_q(pick_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
@@ -203,17 +203,26 @@ module dnr_remosaic (
 
   // STEERING
   // The gradients of a red or blue cell need G1' rows cy-1 .. cy+1, which are all at hand only in
-  // the even output row; the decision is kept for the odd row.
+  // the even output row; the decision is kept for the odd row. Cell cx is handled in three steps:
+  // edge flags at 2cx+56, gradients at 2cx+57 and the decision at 2cx+58.
   logic [2:0][11:0] taps_q;
   logic [2:0][11:0] previous_taps_q;
   logic [11:0]      earlier_mid_q;
   logic [7:0]       steer_cell;
+  logic             steer_first_q;
+  logic             steer_last_q;
+  logic             steer_cell_q;      // the flags below belong to a cell
+  logic             steer_keep_q;      // the cell is red or blue in an even row
+  logic [5:0]       steer_index_q;
   logic [11:0]      left_mid;
   logic [11:0]      right_mid;
   logic [12:0]      horizontal_gradient;
   logic [12:0]      vertical_gradient;
+  logic [12:0]      horizontal_gradient_q;
+  logic [12:0]      vertical_gradient_q;
+  logic             decision_write_q;
+  logic [5:0]       decision_index_q;
   logic [63:0][1:0] decision_q;       // {horizontal, vertical}, one per red or blue cell
-  logic             steer_write;
 
   always_ff @(posedge stage_clk) begin
     if (gradient_load) begin
@@ -224,16 +233,32 @@ module dnr_remosaic (
   end
 
   assign steer_cell = {1'b0, steer_col[7:1]};
-  assign left_mid = (steer_cell == 8'd0) ? previous_taps_q[1] : earlier_mid_q;
-  assign right_mid = (steer_cell == last_cell_column) ? previous_taps_q[1] : taps_q[1];
+
+  always_ff @(posedge stage_clk) begin
+    steer_first_q <= steer_cell == 8'd0;
+    steer_last_q <= steer_cell == last_cell_column;
+    steer_cell_q <= ~steer_col[0];
+    steer_keep_q <= steer_valid & ~steer_row[0] & (steer_cell[0] == steer_row[1]);
+    steer_index_q <= steer_cell[6:1];
+  end
+
+  assign left_mid = steer_first_q ? previous_taps_q[1] : earlier_mid_q;
+  assign right_mid = steer_last_q ? previous_taps_q[1] : taps_q[1];
   assign horizontal_gradient = (right_mid >= left_mid) ? 13'(right_mid) - 13'(left_mid) : 13'(left_mid) - 13'(right_mid);
   assign vertical_gradient = (previous_taps_q[2] >= previous_taps_q[0]) ? 13'(previous_taps_q[2]) - 13'(previous_taps_q[0])
                                                                         : 13'(previous_taps_q[0]) - 13'(previous_taps_q[2]);
-  assign steer_write = steer_valid & ~steer_row[0] & ~steer_col[0] & (steer_cell[0] == steer_row[1]);
 
   always_ff @(posedge stage_clk) begin
-    if (steer_write) begin
-      decision_q[steer_cell[6:1]] <= {horizontal_gradient < vertical_gradient, vertical_gradient < horizontal_gradient};
+    if (reset_active) decision_write_q <= 1'b0;
+    else decision_write_q <= steer_cell_q & steer_keep_q;
+    decision_index_q <= steer_index_q;
+    horizontal_gradient_q <= horizontal_gradient;
+    vertical_gradient_q <= vertical_gradient;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (decision_write_q) begin
+      decision_q[decision_index_q] <= {horizontal_gradient_q < vertical_gradient_q, vertical_gradient_q < horizontal_gradient_q};
     end
   end
 
@@ -256,13 +281,17 @@ module dnr_remosaic (
   logic signed [11:0] interpolated;
   logic signed [11:0] interpolated_q;
 
-  assign pixel_x_odd = pick_col[0];
-  assign pixel_y_odd = pick_row[0];
-  assign cell_x_odd = pick_col[1];
-  assign cell_y_odd = pick_row[1];
+  // The pixel's parities and steering come from a position one column ahead.
+  always_ff @(posedge stage_clk) begin
+    pixel_x_odd <= pick_col[0];
+    pixel_y_odd <= pick_row[0];
+    cell_x_odd <= pick_col[1];
+    cell_y_odd <= pick_row[1];
+    steer <= decision_q[pick_col[7:2]];
+  end
+
   assign out_green = pixel_x_odd ^ pixel_y_odd;
   assign cell_green = cell_x_odd ^ cell_y_odd;
-  assign steer = decision_q[pick_col[7:2]];
 
   assign horizontal_pair = 14'($signed(cell_window_q[1][0])) + 14'($signed(cell_window_q[1][2])) + 14'sd1;
   assign vertical_pair = 14'($signed(cell_window_q[0][1])) + 14'($signed(cell_window_q[2][1])) + 14'sd1;

@@ -33,7 +33,6 @@ module dnr_stream_in (
   output logic [7:0]        column_q,
   output logic [17:0][25:0] row_history_q,   // row entries, entry 0 is the current row
   output logic [6:0]        width_q,         // W / 4
-  output logic [1:0][10:0]  height_q,        // H / 4 of each parity
   output logic [1:0][65:0]  level_q          // {LEVEL2, LEVEL1, LEVEL0} of each parity, {S, B, A} each
 );
 
@@ -67,7 +66,11 @@ module dnr_stream_in (
   logic        history_clk;
   logic        config_clk;
   logic [7:0]  next_column_q;
-  logic [12:0] next_row_q;
+  logic [1:0]  row_low_q;       // row of the next position, two low bits
+  logic [3:0]  row_top_q;       // rows above it, saturated at 15
+  logic [12:0] rows_left_q;     // rows below it
+  logic [7:0]  last_column_q;   // P - 1
+  logic [7:0]  last_pixel_q;    // W - 1
   logic        frame_on_q;
   logic        slot_frame_q;
   logic        pad_q;
@@ -79,13 +82,10 @@ module dnr_stream_in (
   logic        blank_done;
   logic        start_frame;
   logic        frame_row;
-  logic [12:0] row_now;
+  logic [1:0]  row_now;
   logic [6:0]  width_now;
   logic        parity_now;
-  logic [10:0] height_now;
   logic [6:0]  period_now;
-  logic [7:0]  last_column;
-  logic [12:0] last_row;
   logic        in_picture;
   logic        last_pixel;
   logic        pixel_position;
@@ -113,7 +113,6 @@ module dnr_stream_in (
   logic        accept_next;
 
   // ROW ENTRY
-  logic [12:0] rows_below;
   logic [3:0]  top_now;
   logic [3:0]  bottom_now;
   logic        even_row;
@@ -201,22 +200,21 @@ module dnr_stream_in (
   assign blank_done = blank_rows_q == FLUSH_ROWS;
   assign start_frame = at_boundary & ~frame_on_q & head_valid & head_user & ((head_width == width_q) | blank_done);
   assign frame_row = at_boundary ? (frame_on_q | start_frame) : slot_frame_q;
-  assign row_now = start_frame ? 13'd0 : next_row_q;
+  assign row_now = start_frame ? 2'd0 : row_low_q;
   assign width_now = start_frame ? head_width : width_q;
   assign parity_now = parity_q ^ start_frame;
-  assign height_now = start_frame ? head_height : height_q[parity_q];
   assign period_now = width_now < 7'd32 ? 7'd32 : width_now;
-  assign last_column = {period_now[5:0] - 6'd1, 2'b11};
-  assign last_row = {height_now, 2'b00} - 13'd1;
   assign in_picture = {1'b0, next_column_q[7:2]} < width_now;
-  assign last_pixel = next_column_q == {width_now[5:0] - 6'd1, 2'b11};
+  // The width-derived limits are registers; a new width takes effect at a frame's first
+  // column, which is neither the last pixel nor the last column of its row.
+  assign last_pixel = next_column_q == last_pixel_q;
   assign pixel_position = frame_row & in_picture;
   assign zero_fill = pad_q | fill_q;
   assign early_start = pixel_position & ~zero_fill & head_valid & head_user & ~start_frame;
   assign take = pixel_position & ~zero_fill & ~early_start;
   assign drop = head_valid & ~head_user & (discard_q | ~frame_on_q);
-  assign end_of_row = next_column_q == last_column;
-  assign end_of_frame = frame_row & end_of_row & (row_now == last_row);
+  assign end_of_row = next_column_q == last_column_q;
+  assign end_of_frame = frame_row & end_of_row & ~start_frame & (rows_left_q == 13'd0);
   assign short_line = take & head_last & ~last_pixel;
   assign long_line = take & ~head_last & last_pixel;
 
@@ -313,7 +311,11 @@ module dnr_stream_in (
   always_ff @(posedge source_clk) begin
     if (reset_active) begin
       next_column_q <= 8'd0;
-      next_row_q <= 13'd0;
+      row_low_q <= 2'd0;
+      row_top_q <= 4'd0;
+      rows_left_q <= 13'd0;
+      last_column_q <= 8'd255;
+      last_pixel_q <= 8'd255;
       frame_on_q <= 1'b0;
       slot_frame_q <= 1'b0;
       pad_q <= 1'b0;
@@ -325,8 +327,17 @@ module dnr_stream_in (
       column_q <= 8'd0;
     end else begin
       next_column_q <= column_next;
-      if (end_of_row) next_row_q <= row_now + 13'd1;
-      else next_row_q <= row_now;
+      if (start_frame) begin
+        row_low_q <= 2'd0;
+        row_top_q <= 4'd0;
+        rows_left_q <= {head_height, 2'b00} - 13'd1;
+        last_column_q <= {period_now[5:0] - 6'd1, 2'b11};
+        last_pixel_q <= {head_width[5:0] - 6'd1, 2'b11};
+      end else if (end_of_row & frame_row) begin
+        row_low_q <= row_low_q + 2'd1;
+        if (row_top_q != 4'd15) row_top_q <= row_top_q + 4'd1;
+        rows_left_q <= rows_left_q - 13'd1;
+      end
       frame_on_q <= frame_on_next;
       slot_frame_q <= slot_frame_next;
       pad_q <= pad_next;
@@ -344,9 +355,8 @@ module dnr_stream_in (
   // finds the neighbours of its own row by adding small offsets to that row's tag. The L0 tag
   // counts every row slot, blank ones too, so the L0 row written in a slot is always twelve
   // tags after the row read for the fine filter.
-  assign rows_below = last_row - row_now;
-  assign top_now = row_now[12:4] == 9'd0 ? row_now[3:0] : 4'd15;
-  assign bottom_now = rows_below[12:4] == 9'd0 ? rows_below[3:0] : 4'd15;
+  assign top_now = start_frame ? 4'd0 : row_top_q;
+  assign bottom_now = (start_frame | (rows_left_q[12:4] != 9'd0)) ? 4'd15 : rows_left_q[3:0];
   assign even_row = frame_row & ~row_now[0];
   assign quad_row = frame_row & (row_now[1:0] == 2'd0);
   assign lap_tag_now = lap_tag_q == 4'd13 ? 4'd0 : lap_tag_q + 4'd1;
@@ -377,7 +387,7 @@ module dnr_stream_in (
       l1_tag_q <= l1_tag_now;
       cell_tag_q <= cell_tag_now;
       g2_tag_q <= g2_tag_now;
-      row_history_q[0] <= {frame_row, parity_now, row_now[1:0], top_now, bottom_now,
+      row_history_q[0] <= {frame_row, parity_now, row_now, top_now, bottom_now,
                            lap_tag_now, g1_tag_now, l1_tag_now, cell_tag_now, g2_tag_now};
       for (int index = 1; index < 18; index++) begin
         row_history_q[index] <= row_history_q[index-1];
@@ -394,7 +404,6 @@ module dnr_stream_in (
   );
 
   always_ff @(posedge config_clk) begin
-    height_q[parity_now] <= head_height;
     level_q[parity_now] <= head_level;
   end
 

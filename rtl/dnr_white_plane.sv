@@ -19,9 +19,10 @@ module dnr_white_plane (
   logic [6:0][9:0]  left_column_q;     // column x - 1
   logic [6:0][9:0]  left_pick;
   logic [6:0][9:0]  right_pick;
-  logic [7:0]       column_x;
-  logic             first_column;
-  logic             last_column;
+  logic [7:0]       next_column;       // column c - 2
+  logic [7:0]       column_q;          // column x
+  logic             first_column_q;
+  logic             last_column_q;
   logic [3:0]       reduce_top;
   logic [3:0]       reduce_bottom;
   logic [3:0]       lap_top;
@@ -31,6 +32,10 @@ module dnr_white_plane (
   logic [2:0]       centre_select [6];
   logic [2:0]       down_select [6];
   logic [5:0]       row_odd;
+  logic [2:0]       up_select_q [6];
+  logic [2:0]       centre_select_q [6];
+  logic [2:0]       down_select_q [6];
+  logic [5:0]       row_odd_q;
   logic [5:0][11:0] g0;
 
   dnr_clock_gate u_stage_gate (
@@ -41,12 +46,14 @@ module dnr_white_plane (
   );
 
   // POSITIONS
-  dnr_position #(.ROW_LAG(3), .COLUMN_LAG(3)) u_reduce_position (
+  // The selects and edge flags are worked out one column ahead, from positions at lag 2, and
+  // registered with the window column they apply to.
+  dnr_position #(.ROW_LAG(3), .COLUMN_LAG(2)) u_reduce_position (
     .clk         (stage_clk),
     .reset_active(reset_active),
     .input_column(input_column),
     .row_history (row_history),
-    .column_q    (column_x),
+    .column_q    (next_column),
     .valid_q     (),
     .parity_q    (),
     .row_q       (),
@@ -59,7 +66,7 @@ module dnr_white_plane (
     .g2_tag_q    ()
   );
 
-  dnr_position #(.ROW_LAG(5), .COLUMN_LAG(3)) u_lap_position (
+  dnr_position #(.ROW_LAG(5), .COLUMN_LAG(2)) u_lap_position (
     .clk         (stage_clk),
     .reset_active(reset_active),
     .input_column(input_column),
@@ -76,19 +83,6 @@ module dnr_white_plane (
     .cell_tag_q  (),
     .g2_tag_q    ()
   );
-
-  assign first_column = column_x == 8'd0;
-  assign last_column = column_x == {width[5:0] - 6'd1, 2'b11};
-
-  // WINDOW COLUMNS
-  always_ff @(posedge stage_clk) begin
-    centre_column_q <= raw_column;
-    left_column_q <= centre_column_q;
-  end
-
-  // Reflect past the left and right edges.
-  assign left_pick = first_column ? raw_column : left_column_q;
-  assign right_pick = last_column ? left_column_q : raw_column;
 
   // ROW SELECTS
   // Units 0 to 4 give G0 rows 2j-2 .. 2j+2 clamped to the frame, each from three window rows with
@@ -131,6 +125,23 @@ module dnr_white_plane (
     row_odd[5] = lap_row[0];
   end
 
+  // WINDOW COLUMNS
+  always_ff @(posedge stage_clk) begin
+    centre_column_q <= raw_column;
+    left_column_q <= centre_column_q;
+    column_q <= next_column;
+    first_column_q <= next_column == 8'd0;
+    last_column_q <= next_column == 8'({width, 2'b00} - 9'd1);
+    up_select_q <= up_select;
+    centre_select_q <= centre_select;
+    down_select_q <= down_select;
+    row_odd_q <= row_odd;
+  end
+
+  // Reflect past the left and right edges.
+  assign left_pick = first_column_q ? raw_column : left_column_q;
+  assign right_pick = last_column_q ? left_column_q : raw_column;
+
   // G0 UNITS
   for (genvar unit = 0; unit < 6; unit++) begin : g_unit
     logic [9:0]  up;
@@ -140,12 +151,12 @@ module dnr_white_plane (
     logic [9:0]  right;
     logic        white;
 
-    assign up = centre_column_q[up_select[unit]];
-    assign centre = centre_column_q[centre_select[unit]];
-    assign down = centre_column_q[down_select[unit]];
-    assign left = left_pick[centre_select[unit]];
-    assign right = right_pick[centre_select[unit]];
-    assign white = ~(column_x[0] ^ row_odd[unit]);
+    assign up = centre_column_q[up_select_q[unit]];
+    assign centre = centre_column_q[centre_select_q[unit]];
+    assign down = centre_column_q[down_select_q[unit]];
+    assign left = left_pick[centre_select_q[unit]];
+    assign right = right_pick[centre_select_q[unit]];
+    assign white = ~(column_q[0] ^ row_odd_q[unit]);
     assign g0[unit] = white ? {centre, 2'b00} : 12'(up) + 12'(down) + 12'(left) + 12'(right);
   end
 
@@ -153,7 +164,7 @@ module dnr_white_plane (
   always_ff @(posedge stage_clk) begin
     reduce_g0_q <= g0[4:0];
     lap_g0_q <= g0[5];
-    g0_column_q <= column_x;
+    g0_column_q <= column_q;
     diff_q <= 12'(centre_column_q[0]) + 12'(left_column_q[1]) - 12'(left_column_q[0]) - 12'(centre_column_q[1]);
   end
 

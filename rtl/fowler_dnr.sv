@@ -137,7 +137,6 @@ module fowler_dnr (
   logic [7:0]        input_column;
   logic [17:0][25:0] row_history;
   logic [6:0]        width;
-  logic [1:0][10:0]  height;
   logic [1:0][65:0]  level;
 
   dnr_stream_in u_stream_in (
@@ -169,7 +168,6 @@ module fowler_dnr (
     .column_q      (input_column),
     .row_history_q (row_history),
     .width_q       (width),
-    .height_q      (height),
     .level_q       (level)
   );
 
