@@ -6,6 +6,7 @@ module dnr_fine_window (
   input  logic            advance,
   input  logic [9:0]      pixel,         // input position, column c
   input  logic [7:0]      column,
+  input  logic            next_odd,      // column c + 1 is odd
   output logic [6:0][9:0] raw_column     // column c - 2, rows n-6 (0) to n (6)
 );
 
@@ -92,6 +93,24 @@ module dnr_fine_window (
   end
 
   // WINDOW COLUMN
-  assign raw_column = odd_column ? pair_q[1] : pair_q[0];
+  // A local copy of the column parity selects the window column, to keep the input stage's
+  // column register off this wide select.
+  (* keep *) logic odd_copy_q;
+
+  logic odd_clk;
+
+  dnr_clock_gate u_odd_gate (
+    .clk        (clk),
+    .enable     (advance | reset_active),
+    .test_enable(scan_en),
+    .gated_clk  (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    if (reset_active) odd_copy_q <= 1'b0;
+    else odd_copy_q <= next_odd;
+  end
+
+  assign raw_column = odd_copy_q ? pair_q[1] : pair_q[0];
 
 endmodule

@@ -91,47 +91,47 @@ module dnr_lap_delay (
   logic       fine_parity;
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(36)) u_pair_read_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(pair_read_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(38)) u_l1_window_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(l1_window_col), .valid_q(), .parity_q(), .row_q(), .top_q(l1_window_top), .bottom_q(l1_window_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(l1_window_tag), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(41)) u_l1_insert_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(l1_insert_col), .valid_q(l1_insert_valid), .parity_q(), .row_q(l1_insert_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(l1_insert_tag), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(53)) u_tap_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(tap_col), .valid_q(), .parity_q(), .row_q(tap_row), .top_q(tap_top), .bottom_q(tap_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(tap_tag), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(55)) u_pair_write_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(pair_write_col), .valid_q(pair_write_valid), .parity_q(), .row_q(pair_write_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(pair_write_tag), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(53)) u_lap_read_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(lap_read_col), .valid_q(lap_read_valid), .parity_q(), .row_q(), .top_q(lap_read_top),
     .bottom_q(lap_read_bottom), .lap_tag_q(lap_read_tag), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(53)) u_lap_write_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(), .valid_q(lap_write_valid), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(lap_write_tag), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(56)) u_lap_window_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(lap_window_col), .valid_q(), .parity_q(), .row_q(), .top_q(lap_window_top),
     .bottom_q(lap_window_bottom), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(57)) u_fine_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(fine_col), .valid_q(fine_row_valid), .parity_q(fine_parity), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
@@ -331,12 +331,29 @@ module dnr_lap_delay (
   logic [7:0][12:0]  lap1_delay_q;
   logic [125:0]      inserted;
 
-  always_ff @(posedge stage_clk) begin
-    if (pair_read) pair_read_macro_q <= pair_read_index[0];
-  end
+  logic              pair_clk;
+  logic              lap1_clk;
+
+  dnr_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     ((advance & (pair_read_col[1:0] == 2'd1)) | reset_active),
+    .test_enable(scan_en),
+    .gated_clk  (pair_clk)
+  );
+
+  dnr_clock_gate u_lap1_gate (
+    .clk        (clk),
+    .enable     (advance & ~l1_insert_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (lap1_clk)
+  );
 
   always_ff @(posedge stage_clk) begin
-    if (l1_insert_col[0] == 1'b0) lap1_delay_q <= {lap1_delay_q[6:0], lap1};
+    pair_read_macro_q <= pair_read_index[0];
+  end
+
+  always_ff @(posedge lap1_clk) begin
+    lap1_delay_q <= {lap1_delay_q[6:0], lap1};
   end
 
   always_comb begin
@@ -347,24 +364,31 @@ module dnr_lap_delay (
     end
   end
 
-  always_ff @(posedge stage_clk) begin
-    if (pair_read_col[1:0] == 2'd1) begin
-      pair_q[0] <= rdata[pair_read_macro_q][125:0];
-      pair_q[1] <= inserted;
-      pair_q[4:2] <= pair_q[3:1];
-    end
+  always_ff @(posedge pair_clk) begin
+    pair_q[0] <= rdata[pair_read_macro_q][125:0];
+    pair_q[1] <= inserted;
+    pair_q[4:2] <= pair_q[3:1];
   end
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge pair_clk) begin
     if (reset_active) pair_changed_q <= '0;
-    else if (pair_read_col[1:0] == 2'd1) pair_changed_q <= {pair_changed_q[3:1], l1_insert_valid & ~l1_insert_row[0]};
+    else pair_changed_q <= {pair_changed_q[3:1], l1_insert_valid & ~l1_insert_row[0]};
   end
 
   // G1' WRITE-BACK
   logic [11:0] denoised_late_q;
 
-  always_ff @(posedge stage_clk) begin
-    if (tap_col[0] == 1'b0) denoised_late_q <= denoised1;
+  logic        late_clk;
+
+  dnr_clock_gate u_late_gate (
+    .clk        (clk),
+    .enable     (advance & ~tap_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    denoised_late_q <= denoised1;
   end
 
   always_comb begin
@@ -392,14 +416,21 @@ module dnr_lap_delay (
   assign l1_new[1] = l1_column[13*l1_window_tag +: 13];
   assign l1_new[2] = l1_column[13*l1_below +: 13];
 
-  always_ff @(posedge stage_clk) begin
-    if (l1_window_col[0] == 1'b0) begin
-      l1_loaded_q <= {1'b0, l1_window_col[7:1]};
-      l1_first_q <= l1_loaded_q == 8'd0;
-      l1_last_q <= l1_loaded_q == last_level1_column;
-      for (int row = 0; row < 3; row++) begin
-        l1_window_q[row] <= {l1_new[row], l1_window_q[row][2:1]};
-      end
+  logic                  l1_window_clk;
+
+  dnr_clock_gate u_l1_window_gate (
+    .clk        (clk),
+    .enable     (advance & ~l1_window_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (l1_window_clk)
+  );
+
+  always_ff @(posedge l1_window_clk) begin
+    l1_loaded_q <= {1'b0, l1_window_col[7:1]};
+    l1_first_q <= l1_loaded_q == 8'd0;
+    l1_last_q <= l1_loaded_q == last_level1_column;
+    for (int row = 0; row < 3; row++) begin
+      l1_window_q[row] <= {l1_new[row], l1_window_q[row][2:1]};
     end
   end
 

@@ -135,67 +135,67 @@ module dnr_level_window (
   logic [1:0] l1_filter_row;
 
   dnr_position #(.ROW_LAG(3), .COLUMN_LAG(8)) u_l1_read_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(l1_read_column), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(3), .COLUMN_LAG(9)) u_l1_write_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(l1_write_column), .valid_q(l1_write_valid), .parity_q(), .row_q(l1_write_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(l1_write_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(7), .COLUMN_LAG(9)) u_reduce_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(reduce_col), .valid_q(), .parity_q(), .row_q(), .top_q(reduce_top), .bottom_q(reduce_bottom),
     .lap_tag_q(), .g1_tag_q(reduce_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(9)) u_expand1_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(expand1_col), .valid_q(), .parity_q(), .row_q(expand1_row), .top_q(expand1_top), .bottom_q(expand1_bottom),
     .lap_tag_q(), .g1_tag_q(expand1_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(9)) u_lap1_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(lap1_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(lap1_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(7), .COLUMN_LAG(17)) u_g2_write_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2_write_col), .valid_q(g2_write_valid), .parity_q(), .row_q(g2_write_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2_write_tag));
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(8)) u_g2_read_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2_b_col), .valid_q(g2_b_valid), .parity_q(), .row_q(g2_b_row), .top_q(g2_b_top), .bottom_q(g2_b_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2_b_tag));
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(17)) u_g2_window_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2_window_col), .valid_q(), .parity_q(), .row_q(g2_window_row), .top_q(g2_window_top), .bottom_q(g2_window_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2_window_tag));
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(22)) u_g2_filter_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2_filter_col), .valid_q(g2_filter_valid), .parity_q(g2_filter_parity), .row_q(g2_filter_row),
     .top_q(), .bottom_q(), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(33)) u_g2d_write_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2d_write_col), .valid_q(g2d_write_valid), .parity_q(), .row_q(g2d_write_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2d_write_tag));
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(27)) u_g2d_read_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2d_b_col), .valid_q(g2d_b_valid), .parity_q(), .row_q(g2d_b_row), .top_q(g2d_b_top), .bottom_q(g2d_b_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2d_b_tag));
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(33)) u_g2d_tap_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(g2d_tap_col), .valid_q(), .parity_q(), .row_q(g2d_tap_row), .top_q(g2d_tap_top), .bottom_q(g2d_tap_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2d_tap_tag));
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(41)) u_l1_filter_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(l1_filter_col), .valid_q(l1_filter_valid), .parity_q(l1_filter_parity), .row_q(l1_filter_row),
     .top_q(), .bottom_q(), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
@@ -399,16 +399,48 @@ module dnr_level_window (
   );
 
   // G2 AND G2' PACKING
-  always_ff @(posedge stage_clk) begin
-    if (g2_write_col[2:0] == 3'd0) g2_pack_q <= gauss2;
-    if (g2d_write_col[2:0] == 3'd0) g2d_pack_q[0] <= filtered[11:0];
-    if (g2d_write_col[2:0] == 3'd4) g2d_pack_q[1] <= filtered[11:0];
-    if (g2_write_valid & (g2_write_row == 2'd0) & last_single & (g2_write_col == 8'({width - 7'd1, 2'b00}))) begin
-      g2_last_q[g2_write_tag] <= gauss2;
-    end
-    if (g2d_write_valid & (g2d_write_row == 2'd0) & last_single & (g2d_write_col == 8'({width - 7'd1, 2'b00}))) begin
-      g2d_last_q[g2d_write_tag] <= filtered[11:0];
-    end
+  logic g2_pack_clk;
+  logic g2d_pack_clk;
+  logic g2_last_write;
+  logic g2d_last_write;
+  logic last_clk;
+
+  assign g2_last_write = g2_write_valid & (g2_write_row == 2'd0) & last_single & (g2_write_col == 8'({width - 7'd1, 2'b00}));
+  assign g2d_last_write = g2d_write_valid & (g2d_write_row == 2'd0) & last_single
+                          & (g2d_write_col == 8'({width - 7'd1, 2'b00}));
+
+  dnr_clock_gate u_g2_pack_gate (
+    .clk        (clk),
+    .enable     (advance & (g2_write_col[2:0] == 3'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (g2_pack_clk)
+  );
+
+  dnr_clock_gate u_g2d_pack_gate (
+    .clk        (clk),
+    .enable     (advance & (g2d_write_col[1:0] == 2'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (g2d_pack_clk)
+  );
+
+  dnr_clock_gate u_last_gate (
+    .clk        (clk),
+    .enable     (advance & (g2_last_write | g2d_last_write)),
+    .test_enable(scan_en),
+    .gated_clk  (last_clk)
+  );
+
+  always_ff @(posedge g2_pack_clk) begin
+    g2_pack_q <= gauss2;
+  end
+
+  always_ff @(posedge g2d_pack_clk) begin
+    g2d_pack_q[g2d_write_col[2]] <= filtered[11:0];
+  end
+
+  always_ff @(posedge last_clk) begin
+    if (g2_last_write) g2_last_q[g2_write_tag] <= gauss2;
+    if (g2d_last_write) g2d_last_q[g2d_write_tag] <= filtered[11:0];
   end
 
   // G2 AND G2' UNPACKING
@@ -421,17 +453,43 @@ module dnr_level_window (
   logic [1:0][11:0] g2d_a_word_q;
   logic [11:0]      g2d_b_late_q;
 
-  always_ff @(posedge stage_clk) begin
-    if (g2_b_col[2:0] == 3'd1) g2_b_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
-    else if (g2_b_col[2:0] == 3'd5) g2_b_word_q[0] <= g2_b_word_q[1];
-    if (g2_b_col[1:0] == 2'd1) g2_b_late_q <= g2_b_word_q[0];
-    if (g2_b_col[2:0] == 3'd5) g2_a_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
-    else if (g2_b_col[2:0] == 3'd1) g2_a_word_q[0] <= g2_a_word_q[1];
-    if (g2d_b_col[2:0] == 3'd1) g2d_b_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
-    else if (g2d_b_col[2:0] == 3'd5) g2d_b_word_q[0] <= g2d_b_word_q[1];
-    if (g2d_b_col[1:0] == 2'd1) g2d_b_late_q <= g2d_b_word_q[0];
-    if (g2d_b_col[2:0] == 3'd5) g2d_a_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
-    else if (g2d_b_col[2:0] == 3'd1) g2d_a_word_q[0] <= g2d_a_word_q[1];
+  logic g2_unpack_clk;
+  logic g2d_unpack_clk;
+
+  dnr_clock_gate u_g2_unpack_gate (
+    .clk        (clk),
+    .enable     (advance & (g2_b_col[1:0] == 2'd1)),
+    .test_enable(scan_en),
+    .gated_clk  (g2_unpack_clk)
+  );
+
+  dnr_clock_gate u_g2d_unpack_gate (
+    .clk        (clk),
+    .enable     (advance & (g2d_b_col[1:0] == 2'd1)),
+    .test_enable(scan_en),
+    .gated_clk  (g2d_unpack_clk)
+  );
+
+  always_ff @(posedge g2_unpack_clk) begin
+    g2_b_late_q <= g2_b_word_q[0];
+    if (~g2_b_col[2]) begin
+      g2_b_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
+      g2_a_word_q[0] <= g2_a_word_q[1];
+    end else begin
+      g2_b_word_q[0] <= g2_b_word_q[1];
+      g2_a_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
+    end
+  end
+
+  always_ff @(posedge g2d_unpack_clk) begin
+    g2d_b_late_q <= g2d_b_word_q[0];
+    if (~g2d_b_col[2]) begin
+      g2d_b_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
+      g2d_a_word_q[0] <= g2d_a_word_q[1];
+    end else begin
+      g2d_b_word_q[0] <= g2d_b_word_q[1];
+      g2d_a_word_q <= {l2_rdata[23:12], l2_rdata[11:0]};
+    end
   end
 
   // The consumers take the last column of an odd W / 4 from the registers.
@@ -471,14 +529,21 @@ module dnr_level_window (
   assign g2_new[1] = g2_a_now;
   assign g2_new[2] = (g2_window_bottom[3:2] == 2'd0) ? g2_a_now : gauss2;
 
-  always_ff @(posedge stage_clk) begin
-    if (g2_step) begin
-      g2_newest_q <= {2'b00, g2_window_col[7:2]};
-      g2_window_first_q <= g2_newest_q == 8'd0;
-      g2_window_last_q <= g2_newest_q == last_level2_column;
-      for (int row = 0; row < 3; row++) begin
-        g2_window_q[row] <= {g2_new[row], g2_window_q[row][2:1]};
-      end
+  logic             g2_window_clk;
+
+  dnr_clock_gate u_g2_window_gate (
+    .clk        (clk),
+    .enable     (advance & g2_step),
+    .test_enable(scan_en),
+    .gated_clk  (g2_window_clk)
+  );
+
+  always_ff @(posedge g2_window_clk) begin
+    g2_newest_q <= {2'b00, g2_window_col[7:2]};
+    g2_window_first_q <= g2_newest_q == 8'd0;
+    g2_window_last_q <= g2_newest_q == last_level2_column;
+    for (int row = 0; row < 3; row++) begin
+      g2_window_q[row] <= {g2_new[row], g2_window_q[row][2:1]};
     end
   end
 

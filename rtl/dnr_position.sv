@@ -3,8 +3,10 @@ module dnr_position #(
   parameter int ROW_LAG = 1,     // rows behind the input row, 0 to 17
   parameter int COLUMN_LAG = 1   // advances behind the input column, 1 to 127
 ) (
-  input  logic              clk,           // the stage's gated clock
+  input  logic              clk,
+  input  logic              scan_en,
   input  logic              reset_active,
+  input  logic              advance,
   input  logic [7:0]        input_column,  // column of the input stage's position
   input  logic [17:0][25:0] row_history,
   output logic [7:0]        column_q,
@@ -23,17 +25,35 @@ module dnr_position #(
   localparam logic [7:0] START_COLUMN = 8'(COLUMN_LAG - 1);
 
   logic [25:0] entry_q;
+  logic        row_start;
+  logic        column_clk;
+  logic        entry_clk;
 
-  always_ff @(posedge clk) begin
-    if (reset_active) begin
-      column_q <= 8'd0;
-      entry_q <= '0;
-    end else if (input_column == START_COLUMN) begin
-      column_q <= 8'd0;
-      entry_q <= row_history[ROW_LAG];
-    end else begin
-      column_q <= column_q + 8'd1;
-    end
+  assign row_start = input_column == START_COLUMN;
+
+  dnr_clock_gate u_column_gate (
+    .clk        (clk),
+    .enable     (advance | reset_active),
+    .test_enable(scan_en),
+    .gated_clk  (column_clk)
+  );
+
+  dnr_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     ((advance & row_start) | reset_active),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    if (reset_active) column_q <= 8'd0;
+    else if (row_start) column_q <= 8'd0;
+    else column_q <= column_q + 8'd1;
+  end
+
+  always_ff @(posedge entry_clk) begin
+    if (reset_active) entry_q <= '0;
+    else entry_q <= row_history[ROW_LAG];
   end
 
   assign valid_q = entry_q[25];

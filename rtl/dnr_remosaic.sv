@@ -60,32 +60,32 @@ module dnr_remosaic (
   logic [3:0] out_bottom;
 
   dnr_position #(.ROW_LAG(6), .COLUMN_LAG(9)) u_diff_write_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(diff_write_col), .valid_q(diff_write_valid), .parity_q(), .row_q(diff_write_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(diff_write_tag), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(61)) u_diff_read_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(diff_read_col), .valid_q(diff_read_valid), .parity_q(), .row_q(), .top_q(diff_read_top),
     .bottom_q(diff_read_bottom), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(diff_read_tag), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(65)) u_cell_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(cell_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(56)) u_steer_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(steer_col), .valid_q(steer_valid), .parity_q(), .row_q(steer_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(67)) u_pick_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(pick_col), .valid_q(), .parity_q(), .row_q(pick_row), .top_q(), .bottom_q(),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(69)) u_out_position (
-    .clk(stage_clk), .reset_active(reset_active), .input_column(input_column), .row_history(row_history),
+    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
     .column_q(out_col), .valid_q(out_row_valid), .parity_q(), .row_q(), .top_q(out_top), .bottom_q(out_bottom),
     .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
 
@@ -104,7 +104,7 @@ module dnr_remosaic (
   // Eight D rows by ring tag, 32 words of four cells each. The write owns residue 0 of the
   // advance count modulo 4; the three reads of a word fall in its first three columns, in
   // residues 1, 2 and 3, so a last word of only two cells needs no extra advances.
-  logic [3:0][11:0] diff_pack_q;
+  logic [2:0][11:0] diff_pack_q;      // newest first
   logic             diff_write;
   logic             diff_read;
   logic [2:0]       diff_ring;
@@ -116,10 +116,9 @@ module dnr_remosaic (
 
   assign diff_write = diff_write_valid & ~diff_write_row[0]
                       & ((diff_write_col[2:0] == 3'd7) | ((diff_write_col == last_fine_column) & (diff_write_col[2:0] == 3'd3)));
-  always_comb begin
-    diff_wdata = {16'd0, diff_pack_q};
-    diff_wdata[12*diff_write_col[2:1] +: 12] = diff_now;
-  end
+  // The last word of a row with W / 4 odd holds two cells.
+  assign diff_wdata = (diff_write_col[2:0] == 3'd7) ? {16'd0, diff_now, diff_pack_q[0], diff_pack_q[1], diff_pack_q[2]}
+                                                    : {40'd0, diff_now, diff_pack_q[0]};
 
   // Cell rows past the frame edge reflect: row -1 reads row 1 and row H/2 reads H/2-2.
   assign above_ring = (diff_read_top[3:1] == 3'd0) ? ring8(diff_read_tag, 2'sd1) : ring8(diff_read_tag, -2'sd1);
@@ -136,8 +135,17 @@ module dnr_remosaic (
 
   assign diff_address = diff_write ? {diff_write_tag, diff_write_col[7:3]} : {diff_ring, diff_read_col[7:3]};
 
-  always_ff @(posedge stage_clk) begin
-    if (diff_write_col[0]) diff_pack_q[diff_write_col[2:1]] <= diff_now;
+  logic             pack_clk;
+
+  dnr_clock_gate u_pack_gate (
+    .clk        (clk),
+    .enable     (advance & diff_write_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    diff_pack_q <= {diff_pack_q[1:0], diff_now};
   end
 
   dnr_sram_256x64 u_cdiff_line (
@@ -159,14 +167,34 @@ module dnr_remosaic (
   logic [3:0][11:0] below_word_q;
   logic [11:0]      above_late_q;
 
-  always_ff @(posedge stage_clk) begin
-    if (diff_read_col[2:0] == 3'd1) above_word_q <= diff_rdata[47:0];
-    else if (diff_read_col[0]) above_word_q <= {12'd0, above_word_q[3:1]};
-    if (diff_read_col[0]) above_late_q <= above_word_q[0];
-    if (diff_read_col[2:0] == 3'd2) centre_word_q <= diff_rdata[47:0];
-    else if (~diff_read_col[0]) centre_word_q <= {12'd0, centre_word_q[3:1]};
-    if (diff_read_col[2:0] == 3'd3) below_word_q <= diff_rdata[47:0];
-    else if (diff_read_col[0]) below_word_q <= {12'd0, below_word_q[3:1]};
+  logic             odd_clk;
+  logic             even_clk;
+
+  dnr_clock_gate u_odd_gate (
+    .clk        (clk),
+    .enable     (advance & diff_read_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (odd_clk)
+  );
+
+  dnr_clock_gate u_even_gate (
+    .clk        (clk),
+    .enable     (advance & ~diff_read_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (even_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    above_late_q <= above_word_q[0];
+    if (diff_read_col[2:1] == 2'd0) above_word_q <= diff_rdata[47:0];
+    else above_word_q <= {12'd0, above_word_q[3:1]};
+    if (diff_read_col[2:1] == 2'd1) below_word_q <= diff_rdata[47:0];
+    else below_word_q <= {12'd0, below_word_q[3:1]};
+  end
+
+  always_ff @(posedge even_clk) begin
+    if (diff_read_col[2:1] == 2'd1) centre_word_q <= diff_rdata[47:0];
+    else centre_word_q <= {12'd0, centre_word_q[3:1]};
   end
 
   // CELL WINDOW
@@ -181,14 +209,21 @@ module dnr_remosaic (
   assign cell_new[1] = centre_word_q[0];
   assign cell_new[2] = below_word_q[0];
 
-  always_ff @(posedge stage_clk) begin
-    if (~cell_col[0]) begin
-      cell_loaded_q <= {1'b0, cell_col[7:1]};
-      cell_first_q <= cell_loaded_q == 8'd0;
-      cell_last_q <= cell_loaded_q == last_cell_column;
-      for (int row = 0; row < 3; row++) begin
-        cell_raw_q[row] <= {cell_new[row], cell_raw_q[row][2:1]};
-      end
+  logic                         cell_clk;
+
+  dnr_clock_gate u_cell_gate (
+    .clk        (clk),
+    .enable     (advance & ~cell_col[0]),
+    .test_enable(scan_en),
+    .gated_clk  (cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    cell_loaded_q <= {1'b0, cell_col[7:1]};
+    cell_first_q <= cell_loaded_q == 8'd0;
+    cell_last_q <= cell_loaded_q == last_cell_column;
+    for (int row = 0; row < 3; row++) begin
+      cell_raw_q[row] <= {cell_new[row], cell_raw_q[row][2:1]};
     end
   end
 
@@ -224,12 +259,27 @@ module dnr_remosaic (
   logic [5:0]       decision_index_q;
   logic [63:0][1:0] decision_q;       // {horizontal, vertical}, one per red or blue cell
 
-  always_ff @(posedge stage_clk) begin
-    if (gradient_load) begin
-      taps_q <= gradient_taps;
-      previous_taps_q <= taps_q;
-      earlier_mid_q <= previous_taps_q[1];
-    end
+  logic             taps_clk;
+  logic             decision_clk;
+
+  dnr_clock_gate u_taps_gate (
+    .clk        (clk),
+    .enable     (advance & gradient_load),
+    .test_enable(scan_en),
+    .gated_clk  (taps_clk)
+  );
+
+  dnr_clock_gate u_decision_gate (
+    .clk        (clk),
+    .enable     (advance & decision_write_q),
+    .test_enable(scan_en),
+    .gated_clk  (decision_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
+    taps_q <= gradient_taps;
+    previous_taps_q <= taps_q;
+    earlier_mid_q <= previous_taps_q[1];
   end
 
   assign steer_cell = {1'b0, steer_col[7:1]};
@@ -256,10 +306,8 @@ module dnr_remosaic (
     vertical_gradient_q <= vertical_gradient;
   end
 
-  always_ff @(posedge stage_clk) begin
-    if (decision_write_q) begin
-      decision_q[decision_index_q] <= {horizontal_gradient_q < vertical_gradient_q, vertical_gradient_q < horizontal_gradient_q};
-    end
+  always_ff @(posedge decision_clk) begin
+    decision_q[decision_index_q] <= {horizontal_gradient_q < vertical_gradient_q, vertical_gradient_q < horizontal_gradient_q};
   end
 
   // INTERPOLATED DIFFERENCE

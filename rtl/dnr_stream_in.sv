@@ -31,6 +31,7 @@ module dnr_stream_in (
 
   output logic [9:0]        pixel_q,
   output logic [7:0]        column_q,
+  output logic              next_odd,        // the next position's column is odd
   output logic [17:0][25:0] row_history_q,   // row entries, entry 0 is the current row
   output logic [6:0]        width_q,         // W / 4
   output logic [1:0][65:0]  level_q          // {LEVEL2, LEVEL1, LEVEL0} of each parity, {S, B, A} each
@@ -415,6 +416,7 @@ module dnr_stream_in (
     else sticky_q <= status_set | (sticky_q & ~status_clear);
   end
 
+  assign next_odd = next_column_q[0];
   assign status_sticky = sticky_q;
   assign status_idle = ~frame_on_q & blank_done & (count_q == 2'd0) & output_empty;
 

@@ -49,8 +49,10 @@ module dnr_white_plane (
   // The selects and edge flags are worked out one column ahead, from positions at lag 2, and
   // registered with the window column they apply to.
   dnr_position #(.ROW_LAG(3), .COLUMN_LAG(2)) u_reduce_position (
-    .clk         (stage_clk),
+    .clk         (clk),
+    .scan_en     (scan_en),
     .reset_active(reset_active),
+    .advance     (advance),
     .input_column(input_column),
     .row_history (row_history),
     .column_q    (next_column),
@@ -67,8 +69,10 @@ module dnr_white_plane (
   );
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(2)) u_lap_position (
-    .clk         (stage_clk),
+    .clk         (clk),
+    .scan_en     (scan_en),
     .reset_active(reset_active),
+    .advance     (advance),
     .input_column(input_column),
     .row_history (row_history),
     .column_q    (),

@@ -38,11 +38,17 @@ module fowler_dnr (
 );
 
   // CORE RESET
+  // The entry register drives the reset tree. The two stream handshakes are gated by copies of
+  // it that sample rst_n on the same edge, kept next to their ports and off the tree's load.
   logic rst_q;
   logic reset_active;
+  (* keep *) logic rst_in_q;
+  (* keep *) logic rst_out_q;
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
+    rst_in_q <= rst_n;
+    rst_out_q <= rst_n;
   end
 
   assign reset_active = ~rst_q;
@@ -136,6 +142,7 @@ module fowler_dnr (
   logic [9:0]        pixel;
   logic [7:0]        input_column;
   logic [17:0][25:0] row_history;
+  logic              next_odd;
   logic [6:0]        width;
   logic [1:0][65:0]  level;
 
@@ -143,7 +150,7 @@ module fowler_dnr (
     .clk           (clk),
     .scan_en       (scan_en),
     .reset_active  (reset_active),
-    .rst_q         (rst_q),
+    .rst_q         (rst_in_q),
     .advance       (advance_front),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -166,6 +173,7 @@ module fowler_dnr (
     .valid_output_q(valid_output_q),
     .pixel_q       (pixel),
     .column_q      (input_column),
+    .next_odd      (next_odd),
     .row_history_q (row_history),
     .width_q       (width),
     .level_q       (level)
@@ -181,6 +189,7 @@ module fowler_dnr (
     .advance     (advance_front),
     .pixel       (pixel),
     .column      (input_column),
+    .next_odd    (next_odd),
     .raw_column  (raw_column)
   );
 
@@ -544,7 +553,7 @@ module fowler_dnr (
   dnr_stream_out u_stream_out (
     .clk           (clk),
     .reset_active  (reset_active),
-    .rst_q         (rst_q),
+    .rst_q         (rst_out_q),
     .advance       (advance_output),
     .out_valid     (out_valid),
     .out_data      (out_data),
