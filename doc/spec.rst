@@ -110,15 +110,21 @@ Variance::
 
    v = ((A * I) >> 6) + B,   and v = 1 where this gives 0
 
-Weights, for each neighbour ``k`` of the eight::
+Weights, for each neighbour ``k`` of the eight. The distance is first
+brought to a mantissa ``m_k`` of at most 64 and an exponent ``n_k``, so that its
+square needs a 7 x 7 multiplier and the scaling a 13 x 10 one::
 
    d_k   = min(|x_k - x_c|, 4095)
-   q_k   = d_k^2 * R[i_v]                          34 bits
-   t     = e_v + S                                 0 to 29
-   idx_k = min(31, q_k >> t)                       (plain q_k when t = 0)
+   n_k   = 0 for d_k < 64, else (position of the leading one of d_k) - 5
+   m_k   = d_k >> n_k                                  32 to 64 when n_k > 0
+   q_k   = m_k^2 * R[i_v]                              22 bits
+   t_k   = e_v + S - 2 n_k                             -12 to 29
+   idx_k = 31                                          when t_k < 0
+   idx_k = min(31, q_k >> t_k)                         otherwise (plain q_k when t_k = 0)
    w_k   = T[idx_k]
 
-and the centre takes ``w_c = T[0]``.
+and the centre takes ``w_c = T[0]``. ``q_k`` is at least 526,336 whenever
+``n_k > 0``, so a negative ``t_k`` always saturates the index.
 
 Normaliser::
 
