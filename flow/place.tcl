@@ -6,7 +6,12 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
+# scan_en reaches every flop. The rebuffering inside timing-driven placement made no progress in 25 minutes on a net of
+# that fanout, so the net is held out of it and left to repair_design.
+set scan_enable [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
+set_dont_touch $scan_enable
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+unset_dont_touch $scan_enable
 
 # SCAN CHAINS
 set scan_step stitch

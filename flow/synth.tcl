@@ -72,6 +72,8 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 tee -o $out/reports/synth_cells.txt stat -top $top {*}$liberty_args {*}$macro_args
 
 # FLATTEN
+# Cells take public names from their nets first, so that every cell keeps its module's path after flattening.
+autoname
 flatten
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
