@@ -40,7 +40,7 @@ module fowler_dnr (
   // CORE RESET
   // The entry register drives the reset tree. The two stream handshakes are gated by copies of
   // it that sample rst_n on the same edge, kept next to their ports and off the tree's load.
-  logic rst_q;
+  (* keep *) logic rst_q;
   logic reset_active;
   (* keep *) logic rst_in_q;
   (* keep *) logic rst_out_q;
