@@ -244,15 +244,20 @@ module dnr_stream_in (
 
   // ACCEPT WINDOW
   // A pixel is taken only for the position after the next one, so the buffer never holds pixels
-  // of the next row during blank or padded columns. With W < 128 s_axis_tready is then high for
-  // exactly W advances of every row and low for the other 128 - W.
+  // of the next row during blank or padded columns. With W < 128 and no gaps s_axis_tready is
+  // then high for exactly W advances of every row and low for the other 128 - W.
   assign period_next = width_next < 7'd32 ? 7'd32 : width_next;
 
+  // The last pixel of a line is still taken while the buffer is empty, and a line being
+  // discarded is taken at once.
   always_comb begin
-    if (column_next == 8'd0) accept_next = ~(frame_on_next & fill_next);
+    if (discard_next) accept_next = 1'b1;
+    else if (column_next == 8'd0) accept_next = ~(frame_on_next & fill_next);
     else if (column_next == {period_next[5:0] - 6'd1, 2'b11}) accept_next = 1'b1;
     else if (~slot_frame_next | pad_next | fill_next) accept_next = 1'b0;
-    else accept_next = {1'b0, column_next[7:2]} < width_next ? (column_next[1:0] != 2'b11) | ({1'b0, column_next[7:2]} != width_next - 7'd1) : 1'b0;
+    else if ({1'b0, column_next[7:2]} >= width_next) accept_next = 1'b0;
+    else if (column_next == {width_next[5:0] - 6'd1, 2'b11}) accept_next = count_next == 2'd0;
+    else accept_next = 1'b1;
   end
 
   assign discard_next = (discard_q | (advance & long_line)) & ~(head_valid & head_user) & ~(drop & head_last);
