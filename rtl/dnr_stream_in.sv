@@ -197,6 +197,8 @@ module dnr_stream_in (
   assign head_user_next = remaining == 2'd0 ? s_axis_tuser : entry[read_pointer_q ^ pop][10];
 
   // CURRENT POSITION
+  // The width-derived limits are registers. A new width takes effect at a frame's first column,
+  // which is neither the last pixel nor the last column of its row.
   assign at_boundary = next_column_q == 8'd0;
   assign blank_done = blank_rows_q == FLUSH_ROWS;
   assign start_frame = at_boundary & ~frame_on_q & head_valid & head_user & ((head_width == width_q) | blank_done);
@@ -206,8 +208,6 @@ module dnr_stream_in (
   assign parity_now = parity_q ^ start_frame;
   assign period_now = width_now < 7'd32 ? 7'd32 : width_now;
   assign in_picture = {1'b0, next_column_q[7:2]} < width_now;
-  // The width-derived limits are registers; a new width takes effect at a frame's first
-  // column, which is neither the last pixel nor the last column of its row.
   assign last_pixel = next_column_q == last_pixel_q;
   assign pixel_position = frame_row & in_picture;
   assign zero_fill = pad_q | fill_q;
@@ -245,11 +245,10 @@ module dnr_stream_in (
   // ACCEPT WINDOW
   // A pixel is taken only for the position after the next one, so the buffer never holds pixels
   // of the next row during blank or padded columns. With W < 128 and no gaps s_axis_tready is
-  // then high for exactly W advances of every row and low for the other 128 - W.
+  // then high for exactly W advances of every row and low for the other 128 - W. The last pixel
+  // of a line is still taken while the buffer is empty, and a line being discarded at once.
   assign period_next = width_next < 7'd32 ? 7'd32 : width_next;
 
-  // The last pixel of a line is still taken while the buffer is empty, and a line being
-  // discarded is taken at once.
   always_comb begin
     if (discard_next) accept_next = 1'b1;
     else if (column_next == 8'd0) accept_next = ~(frame_on_next & fill_next);
