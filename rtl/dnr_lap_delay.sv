@@ -91,49 +91,116 @@ module dnr_lap_delay (
   logic       fine_parity;
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(36)) u_pair_read_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(pair_read_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (pair_read_col)
+  );
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(38)) u_l1_window_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(l1_window_col), .valid_q(), .parity_q(), .row_q(), .top_q(l1_window_top), .bottom_q(l1_window_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(l1_window_tag), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (l1_window_col),
+    .top_q       (l1_window_top),
+    .bottom_q    (l1_window_bottom),
+    .l1_tag_q    (l1_window_tag)
+  );
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(41)) u_l1_insert_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(l1_insert_col), .valid_q(l1_insert_valid), .parity_q(), .row_q(l1_insert_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(l1_insert_tag), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (l1_insert_col),
+    .valid_q     (l1_insert_valid),
+    .row_q       (l1_insert_row),
+    .l1_tag_q    (l1_insert_tag)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(53)) u_tap_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(tap_col), .valid_q(), .parity_q(), .row_q(tap_row), .top_q(tap_top), .bottom_q(tap_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(tap_tag), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (tap_col),
+    .row_q       (tap_row),
+    .top_q       (tap_top),
+    .bottom_q    (tap_bottom),
+    .cell_tag_q  (tap_tag)
+  );
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(55)) u_pair_write_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(pair_write_col), .valid_q(pair_write_valid), .parity_q(), .row_q(pair_write_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(pair_write_tag), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (pair_write_col),
+    .valid_q     (pair_write_valid),
+    .row_q       (pair_write_row),
+    .cell_tag_q  (pair_write_tag)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(53)) u_lap_read_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(lap_read_col), .valid_q(lap_read_valid), .parity_q(), .row_q(), .top_q(lap_read_top),
-    .bottom_q(lap_read_bottom), .lap_tag_q(lap_read_tag), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (lap_read_col),
+    .valid_q     (lap_read_valid),
+    .top_q       (lap_read_top),
+    .bottom_q    (lap_read_bottom),
+    .lap_tag_q   (lap_read_tag)
+  );
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(53)) u_lap_write_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(), .valid_q(lap_write_valid), .parity_q(), .row_q(), .top_q(), .bottom_q(),
-    .lap_tag_q(lap_write_tag), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .valid_q     (lap_write_valid),
+    .lap_tag_q   (lap_write_tag)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(56)) u_lap_window_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(lap_window_col), .valid_q(), .parity_q(), .row_q(), .top_q(lap_window_top),
-    .bottom_q(lap_window_bottom), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (lap_window_col),
+    .top_q       (lap_window_top),
+    .bottom_q    (lap_window_bottom)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(57)) u_fine_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(fine_col), .valid_q(fine_row_valid), .parity_q(fine_parity), .row_q(), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (fine_col),
+    .valid_q     (fine_row_valid),
+    .parity_q    (fine_parity)
+  );
 
   // MACRO SCHEDULE
   // Each access kind owns one residue of the advance count modulo 4: level-1 reads 0, the L0

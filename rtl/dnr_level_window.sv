@@ -135,69 +135,175 @@ module dnr_level_window (
   logic [1:0] l1_filter_row;
 
   dnr_position #(.ROW_LAG(3), .COLUMN_LAG(8)) u_l1_read_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(l1_read_column), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (l1_read_column)
+  );
 
   dnr_position #(.ROW_LAG(3), .COLUMN_LAG(9)) u_l1_write_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(l1_write_column), .valid_q(l1_write_valid), .parity_q(), .row_q(l1_write_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(l1_write_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (l1_write_column),
+    .valid_q     (l1_write_valid),
+    .row_q       (l1_write_row),
+    .g1_tag_q    (l1_write_tag)
+  );
 
   dnr_position #(.ROW_LAG(7), .COLUMN_LAG(9)) u_reduce_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(reduce_col), .valid_q(), .parity_q(), .row_q(), .top_q(reduce_top), .bottom_q(reduce_bottom),
-    .lap_tag_q(), .g1_tag_q(reduce_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (reduce_col),
+    .top_q       (reduce_top),
+    .bottom_q    (reduce_bottom),
+    .g1_tag_q    (reduce_tag)
+  );
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(9)) u_expand1_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(expand1_col), .valid_q(), .parity_q(), .row_q(expand1_row), .top_q(expand1_top), .bottom_q(expand1_bottom),
-    .lap_tag_q(), .g1_tag_q(expand1_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (expand1_col),
+    .row_q       (expand1_row),
+    .top_q       (expand1_top),
+    .bottom_q    (expand1_bottom),
+    .g1_tag_q    (expand1_tag)
+  );
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(9)) u_lap1_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(lap1_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(lap1_tag), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (lap1_col),
+    .g1_tag_q    (lap1_tag)
+  );
 
   dnr_position #(.ROW_LAG(7), .COLUMN_LAG(17)) u_g2_write_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2_write_col), .valid_q(g2_write_valid), .parity_q(), .row_q(g2_write_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2_write_tag));
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2_write_col),
+    .valid_q     (g2_write_valid),
+    .row_q       (g2_write_row),
+    .g2_tag_q    (g2_write_tag)
+  );
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(8)) u_g2_read_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2_b_col), .valid_q(g2_b_valid), .parity_q(), .row_q(g2_b_row), .top_q(g2_b_top), .bottom_q(g2_b_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2_b_tag));
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2_b_col),
+    .valid_q     (g2_b_valid),
+    .row_q       (g2_b_row),
+    .top_q       (g2_b_top),
+    .bottom_q    (g2_b_bottom),
+    .g2_tag_q    (g2_b_tag)
+  );
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(17)) u_g2_window_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2_window_col), .valid_q(), .parity_q(), .row_q(g2_window_row), .top_q(g2_window_top), .bottom_q(g2_window_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2_window_tag));
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2_window_col),
+    .row_q       (g2_window_row),
+    .top_q       (g2_window_top),
+    .bottom_q    (g2_window_bottom),
+    .g2_tag_q    (g2_window_tag)
+  );
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(22)) u_g2_filter_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2_filter_col), .valid_q(g2_filter_valid), .parity_q(g2_filter_parity), .row_q(g2_filter_row),
-    .top_q(), .bottom_q(), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2_filter_col),
+    .valid_q     (g2_filter_valid),
+    .parity_q    (g2_filter_parity),
+    .row_q       (g2_filter_row)
+  );
 
   dnr_position #(.ROW_LAG(11), .COLUMN_LAG(33)) u_g2d_write_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2d_write_col), .valid_q(g2d_write_valid), .parity_q(), .row_q(g2d_write_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2d_write_tag));
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2d_write_col),
+    .valid_q     (g2d_write_valid),
+    .row_q       (g2d_write_row),
+    .g2_tag_q    (g2d_write_tag)
+  );
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(27)) u_g2d_read_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2d_b_col), .valid_q(g2d_b_valid), .parity_q(), .row_q(g2d_b_row), .top_q(g2d_b_top), .bottom_q(g2d_b_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2d_b_tag));
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2d_b_col),
+    .valid_q     (g2d_b_valid),
+    .row_q       (g2d_b_row),
+    .top_q       (g2d_b_top),
+    .bottom_q    (g2d_b_bottom),
+    .g2_tag_q    (g2d_b_tag)
+  );
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(33)) u_g2d_tap_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(g2d_tap_col), .valid_q(), .parity_q(), .row_q(g2d_tap_row), .top_q(g2d_tap_top), .bottom_q(g2d_tap_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q(g2d_tap_tag));
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (g2d_tap_col),
+    .row_q       (g2d_tap_row),
+    .top_q       (g2d_tap_top),
+    .bottom_q    (g2d_tap_bottom),
+    .g2_tag_q    (g2d_tap_tag)
+  );
 
   dnr_position #(.ROW_LAG(15), .COLUMN_LAG(41)) u_l1_filter_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(l1_filter_col), .valid_q(l1_filter_valid), .parity_q(l1_filter_parity), .row_q(l1_filter_row),
-    .top_q(), .bottom_q(), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (l1_filter_col),
+    .valid_q     (l1_filter_valid),
+    .parity_q    (l1_filter_parity),
+    .row_q       (l1_filter_row)
+  );
 
   // G1 LINE
   // One word holds the five G1 rows of one column, each in the field of its ring tag. Even

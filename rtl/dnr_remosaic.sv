@@ -60,34 +60,77 @@ module dnr_remosaic (
   logic [3:0] out_bottom;
 
   dnr_position #(.ROW_LAG(6), .COLUMN_LAG(9)) u_diff_write_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(diff_write_col), .valid_q(diff_write_valid), .parity_q(), .row_q(diff_write_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(diff_write_tag), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (diff_write_col),
+    .valid_q     (diff_write_valid),
+    .row_q       (diff_write_row),
+    .cell_tag_q  (diff_write_tag)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(61)) u_diff_read_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(diff_read_col), .valid_q(diff_read_valid), .parity_q(), .row_q(), .top_q(diff_read_top),
-    .bottom_q(diff_read_bottom), .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(diff_read_tag), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (diff_read_col),
+    .valid_q     (diff_read_valid),
+    .top_q       (diff_read_top),
+    .bottom_q    (diff_read_bottom),
+    .cell_tag_q  (diff_read_tag)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(65)) u_cell_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(cell_col), .valid_q(), .parity_q(), .row_q(), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (cell_col)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(56)) u_steer_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(steer_col), .valid_q(steer_valid), .parity_q(), .row_q(steer_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (steer_col),
+    .valid_q     (steer_valid),
+    .row_q       (steer_row)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(67)) u_pick_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(pick_col), .valid_q(), .parity_q(), .row_q(pick_row), .top_q(), .bottom_q(),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (pick_col),
+    .row_q       (pick_row)
+  );
 
   dnr_position #(.ROW_LAG(17), .COLUMN_LAG(69)) u_out_position (
-    .clk(clk), .scan_en(scan_en), .reset_active(reset_active), .advance(advance), .input_column(input_column), .row_history(row_history),
-    .column_q(out_col), .valid_q(out_row_valid), .parity_q(), .row_q(), .top_q(out_top), .bottom_q(out_bottom),
-    .lap_tag_q(), .g1_tag_q(), .l1_tag_q(), .cell_tag_q(), .g2_tag_q());
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .reset_active(reset_active),
+    .advance     (advance),
+    .input_column(input_column),
+    .row_history (row_history),
+    .column_q    (out_col),
+    .valid_q     (out_row_valid),
+    .top_q       (out_top),
+    .bottom_q    (out_bottom)
+  );
 
   // D TRANSPORT
   // Five registers carry D from the raw window to the line, which sits next to the output.

@@ -56,16 +56,8 @@ module dnr_white_plane (
     .input_column(input_column),
     .row_history (row_history),
     .column_q    (next_column),
-    .valid_q     (),
-    .parity_q    (),
-    .row_q       (),
     .top_q       (reduce_top),
-    .bottom_q    (reduce_bottom),
-    .lap_tag_q   (),
-    .g1_tag_q    (),
-    .l1_tag_q    (),
-    .cell_tag_q  (),
-    .g2_tag_q    ()
+    .bottom_q    (reduce_bottom)
   );
 
   dnr_position #(.ROW_LAG(5), .COLUMN_LAG(2)) u_lap_position (
@@ -75,17 +67,9 @@ module dnr_white_plane (
     .advance     (advance),
     .input_column(input_column),
     .row_history (row_history),
-    .column_q    (),
-    .valid_q     (),
-    .parity_q    (),
     .row_q       (lap_row),
     .top_q       (lap_top),
-    .bottom_q    (lap_bottom),
-    .lap_tag_q   (),
-    .g1_tag_q    (),
-    .l1_tag_q    (),
-    .cell_tag_q  (),
-    .g2_tag_q    ()
+    .bottom_q    (lap_bottom)
   );
 
   // ROW SELECTS
