@@ -4,11 +4,17 @@
     "rtl/dnr_pkg.sv",
     "rtl/dnr_clock_gate.sv",
     "rtl/dnr_csr.sv",
+    "rtl/dnr_expand.sv",
     "rtl/dnr_fine_window.sv",
+    "rtl/dnr_lap_delay.sv",
+    "rtl/dnr_laplacian.sv",
+    "rtl/dnr_level_window.sv",
     "rtl/dnr_normalize.sv",
     "rtl/dnr_position.sv",
     "rtl/dnr_range_filter.sv",
     "rtl/dnr_recip_table.sv",
+    "rtl/dnr_reconstruct.sv",
+    "rtl/dnr_reduce.sv",
     "rtl/dnr_remosaic.sv",
     "rtl/dnr_sram_128x64.sv",
     "rtl/dnr_sram_256x128.sv",
@@ -66,7 +72,9 @@
       "+test=errors",
       "+test=reset_core",
       "+test=reset_ctrl",
-      "+test=registers"
+      "+test=registers",
+      "+test=saturate",
+      "+test=concurrent"
     ]
   },
   "spec": "doc/spec.rst",
