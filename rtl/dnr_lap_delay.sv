@@ -425,9 +425,11 @@ module dnr_lap_delay (
 
   always_comb begin
     inserted = pair_q[0];
-    if (l1_insert_valid & ~l1_insert_row[0]) begin
-      inserted[13*l1_insert_tag +: 13] = lap1_delay_q[7];
-      inserted[63 + 13*l1_insert_tag +: 13] = lap1_delay_q[6];
+    for (int row = 0; row < 3; row++) begin
+      if (l1_insert_valid & ~l1_insert_row[0] & (l1_insert_tag == 2'(row))) begin
+        inserted[13*row +: 13] = lap1_delay_q[7];
+        inserted[63 + 13*row +: 13] = lap1_delay_q[6];
+      end
     end
   end
 
@@ -460,9 +462,11 @@ module dnr_lap_delay (
 
   always_comb begin
     pair_write_word = pair_q[4];
-    if (pair_write_valid & ~pair_write_row[0]) begin
-      pair_write_word[39 + 12*pair_write_tag[0] +: 12] = denoised_late_q;
-      pair_write_word[63 + 39 + 12*pair_write_tag[0] +: 12] = denoised1;
+    for (int row = 0; row < 2; row++) begin
+      if (pair_write_valid & ~pair_write_row[0] & (pair_write_tag[0] == row[0])) begin
+        pair_write_word[39 + 12*row +: 12] = denoised_late_q;
+        pair_write_word[63 + 39 + 12*row +: 12] = denoised1;
+      end
     end
   end
 

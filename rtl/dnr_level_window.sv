@@ -323,7 +323,9 @@ module dnr_level_window (
 
   always_comb begin
     l1_wdata = {4'd0, l1_rdata[59:0]};
-    l1_wdata[12*l1_write_tag +: 12] = gauss1;
+    for (int field = 0; field < 5; field++) begin
+      if (l1_write_tag == 3'(field)) l1_wdata[12*field +: 12] = gauss1;
+    end
   end
 
   dnr_sram_256x64 u_l1_line (
