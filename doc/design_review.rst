@@ -20,8 +20,8 @@ from the same kind of review of a later change to the pipeline.
        ``u_l1_line``'s 64-bit port but needs about 111 bits read and 50
        written, so the input would fall to 0.8 pixel a cycle.
      - high
-     - ``u_l1_line`` holds only the ``G1`` rows, row-major. ``L1`` x3 and
-       ``G1'`` x2 take the 64 spare words of the fine delay macros. Every
+     - ``u_l1_line`` holds only the ``G1`` rows, one column a word. ``L1`` x3
+       and ``G1'`` x2 take the 64 spare words of the fine delay macros. Every
        macro has a word layout and a schedule for each kind of row.
      - Memory schedules in the specification; bench run ``workload``
        (throughput figure).

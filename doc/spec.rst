@@ -250,9 +250,9 @@ instance            macro              holds                                    
 ``u_fine_line0/1``  fakeram7_128x64    six raw rows                               word = 2 columns x 3 rows x 10 bits, read and written back one row down
 ``u_lap_delay0/1``  fakeram_256x128    ring of 14 ``L0`` rows; level-1 rows        ``L0``: 8 samples x 16 bits a word, 32 words a row, 448 words; level 1: 2 columns x 63 bits a word, 64 words
                                        ``L1`` x3 and ``G1'`` x2
-``u_l1_line``       fakeram_256x64     five ``G1`` rows                           row-major, 5 samples a word, 26 words a row
+``u_l1_line``       fakeram_256x64     five ``G1`` rows                           one column a word, each row in the field of its ring tag
 ``u_l2_line``       fakeram7_256x32    three ``G2`` rows and three ``G2'`` rows     row-major, 2 samples a word, 32 words a row
-``u_cdiff_line``    fakeram_256x64     eight ``D`` rows                           row-major, 5 samples a word, 26 words a row
+``u_cdiff_line``    fakeram_256x64     eight ``D`` rows                           row-major, 4 samples a word, 32 words a row
 =================== ================== ========================================== ==============================================
 
 Each wrapper registers ``ce & ~we`` and loads its read-data register on the
@@ -263,6 +263,163 @@ between them. This register is the only one outside the stall.
 
 The cycle schedule of each macro for each kind of row is given in the section
 on memory schedules below.
+
+Memory schedules
+----------------
+
+Every stage works at a fixed row lag and a fixed column lag behind the input.
+A stage with row lag ``k`` and column lag ``d`` handles column ``x`` of input
+row ``n - k`` on the advance in which the input stage emits column ``x + d``
+of row ``n``; when ``x + d`` reaches ``P`` it runs into the next row slot.
+Every stage takes its own row from the row history of the input stage at the
+advance in which its column counter restarts, so a stage whose columns have
+run into the next slot still knows the row it is finishing. All column lags
+are below 128, so each stays within one row period for every ``P``.
+
+==================================== ========= ============
+stream                               row lag   column lag
+==================================== ========= ============
+input position                       0         0
+raw window column                    0         2
+``G0`` (reduce rows, L0 row), ``D``  3, 5, 6   4
+``G1``                               3         9
+``G1`` line word, arriving ``G1``    3 to 11   10
+``E(G1)``                            5         14
+``L0``                               5         15
+``G2``                               7         17
+``G2`` window, coarse filter select  11        22
+``E(G2)``                            11        24
+``L1``                               11        25
+``G2'``                              11        33
+``E(G2')``                           15        40
+``L1`` window, coarse filter select  15        41
+``L1'``                              15        52
+``G1'``                              15        53
+``G1'`` taps                         17        54
+``E(G1')``, fine filter input        17        58
+``L0'``                              17        68
+``G0'``, interpolated ``D``          17        69
+Bayer output register                17        70
+==================================== ========= ============
+
+A level-1 sample of column ``i`` sits at fine column ``2i`` and a level-2
+sample at ``4i``. The coarse filter's input register is loaded one advance
+after the select, from the ``G2`` window on advances two after a multiple of
+four and from the ``L1`` window on odd advances, so the two never meet.
+
+Each access stream of a macro owns one residue of the advance count modulo 4.
+Because ``P`` is a multiple of 4, a stream keeps its residue when its columns
+run into the next row slot, and streams at different column lags can never
+meet, whatever ``P`` is. Within a stream, accesses that share a cycle are on
+different macros by construction. Reads are consumed on the next advance, as
+the wrappers require. The schedules below give the input column ``c`` (modulo
+``P``) of each access; ``w`` is a word, ``q`` a pair of level-1 columns and
+``i`` a column. A row "with" a stream is a frame row of that stream's row lag
+that makes it, and all other rows skip the access.
+
+Fine lines
+~~~~~~~~~~
+
+``u_fine_line0`` holds raw rows ``n-1`` to ``n-3`` and ``u_fine_line1`` rows
+``n-4`` to ``n-6``, two columns by three rows of 10 bits a word, the newest
+row in the low bits of each column. Both macros take one access on every
+advance of every row, blank rows included.
+
+============ ================ ===========================================
+``c``        access           word
+============ ================ ===========================================
+even         read, both       pair ``c/2``
+odd          write, both      pair ``(c-3)/2``, one row down, the input
+                              row entering ``u_fine_line0``
+============ ================ ===========================================
+
+``G1`` line
+~~~~~~~~~~~
+
+``u_l1_line`` holds the last five ``G1`` rows, one column a word, each row in
+the 12-bit field of its ring tag (``G1`` row count modulo 5). Column ``i`` is
+read at ``c = 2i + 8`` in every row. In a row with a new ``G1`` row (input row
+``y`` even at row lag 3) it is written back at ``c = 2i + 9`` with the new row
+in its field. The one read feeds the ``G2`` reduce (rows ``2k-2`` to ``2k+1``
+plus the arriving row), ``E(G1)`` (rows ``m-1`` to ``m+1``) and the ``G1`` row
+of ``L1``. This replaces the row-major layout of 5 samples a word, whose
+10-column period does not divide every ``P``.
+
+``G2`` line
+~~~~~~~~~~~
+
+``u_l2_line`` holds three ``G2`` rows in rows 0 to 2 and three ``G2'`` rows
+in rows 3 to 5, by ring tag (level-2 row count modulo 3), two samples a word
+and 32 words a row. When ``W/4`` is odd the last column of each row is kept in
+a register instead, because its word would have only four advances for the
+two reads of the window.
+
+======== ========================= ========================================= ====================================
+residue  access                    ``c``                                     rows
+======== ========================= ========================================= ====================================
+0        read ``G2``, row B then A ``8w + 8``, ``8w + 12``                   input row ``y`` even at row lag 11:
+                                                                             ``k-1``, ``k`` if ``y = 4k``, else
+                                                                             ``k``, ``k+1``, clamped
+1        write ``G2``              ``8w + 21``                               ``y`` a multiple of 4 at row lag 7
+2        write ``G2'``             ``8w + 38``                               ``y`` a multiple of 4 at row lag 11
+3        read ``G2'``, row B then  ``8w + 27``, ``8w + 31``                  ``y`` even at row lag 15, rows as
+         A                                                                   for ``G2``
+======== ========================= ========================================= ====================================
+
+In the busiest rows all six accesses of a word fall in its eight advances.
+
+Fine delay
+~~~~~~~~~~
+
+``u_lap_delay0`` and ``u_lap_delay1`` hold the ring of 14 ``L0`` rows and the
+level-1 words. ``L0`` row tag ``t`` counts every row slot modulo 14 and lives
+in macro ``t mod 2`` at words ``32 (t div 2) + w``, eight samples of 16 bits a
+word. Since the slot count runs through blank rows too, the row written in a
+slot is always twelve tags after the row read for the filter, so its macro is
+the other one from row ``r+1``. A level-1 word holds two level-1 columns of
+63 bits, each with three ``L1`` rows (ring of 3) and two ``G1'`` rows (ring of
+2) in the fields of their tags. Pair ``q`` lives in macro ``q mod 2`` at word
+``224 + q div 2``.
+
+======== ============================= ====================== ===================================
+residue  access                        ``c``                  rows
+======== ============================= ====================== ===================================
+0        level-1 read, pair ``q``      ``4q + 36``            every row
+1        ``L0`` write, row ``r+12``    ``8w + 53``            every frame row at row lag 5
+         and ``L0`` read, row ``r+1``  same advance           frame rows at row lag 17 except the
+                                                              last row of the frame
+2        ``L0`` read, rows ``r-1``     ``8w + 54``            frame rows at row lag 17; the first
+         and ``r``                                            row reads ``r`` alone
+3        level-1 write, pair ``q``     ``4q + 55``            rows that took a new ``L1`` row
+                                                              (row lag 11) or make a ``G1'`` row
+                                                              (row lag 15)
+======== ============================= ====================== ===================================
+
+The level-1 word read at ``4q + 36`` feeds the ``L1`` window, takes the new
+``L1`` row on its way, feeds the ``G1'`` taps of ``E(G1')`` and the steering
+gradients, and is written back at ``4q + 55`` with the new ``G1'`` row. All
+accesses of an ``L0`` word fall in its first two columns, so a last word of
+four samples needs no extra advances.
+
+Colour-difference line
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u_cdiff_line`` holds eight ``D`` rows by ring tag (cell row count modulo 8),
+four cells of 12 bits a word and 32 words a row.
+
+======== ====================== ====================== =====================================
+residue  access                 ``c``                  rows
+======== ====================== ====================== =====================================
+0        write                  ``8w + 16``            input row ``y`` even at row lag 6
+1        read, cell row         ``8w + 61``            every frame row at row lag 17,
+         ``cy-1``                                      reflected at the top
+2        read, cell row ``cy``  ``8w + 62``            as above
+3        read, cell row         ``8w + 63``            as above, reflected at the bottom
+         ``cy+1``
+======== ====================== ====================== =====================================
+
+The three reads of a word fall in its first three columns, so a last word of
+two cells needs no extra advances.
 
 Clocks and resets
 -----------------
@@ -284,7 +441,8 @@ such crossing in the design is idempotent.
 ``rst_n`` and ``ctrl_rst_n`` are synchronous and active low. Each is
 registered once on entry, and that register drives a buffer tree with a full
 cycle to every register of its domain. Every handshake output is gated by the
-entry register itself.
+entry register, or by a kept copy of it loaded on the same edge, so that the
+port logic stays off the reset tree's load.
 
 Stall and broadcast
 -------------------
