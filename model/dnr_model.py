@@ -134,10 +134,15 @@ def filter_weights(window, intensity, a, b, s, table):
     variance = np.where(variance == 0, 1, variance)
     recip_v, exp_v = recip(variance)
 
-    # neighbour weights, centre takes T[0]
+    # distance mantissa and exponent
     distance = np.minimum(np.abs(window - centre), DIFF_CLAMP)
-    product = distance * distance * recip_v
-    index = np.minimum(shift_round(product, exp_v + s), 31)
+    exponent = np.maximum(leading_one(np.maximum(distance, 1)) - 5, 0)
+    mantissa = shift_round(distance, exponent)
+
+    # neighbour weights, centre takes T[0]
+    product = mantissa * mantissa * recip_v
+    shift = exp_v + s - 2 * exponent
+    index = np.where(shift < 0, 31, np.minimum(shift_round(product, np.maximum(shift, 0)), 31))
     weights = table[index]
     weights[4] = table[0]
     return weights

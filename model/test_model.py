@@ -60,21 +60,31 @@ def test_pyramid():
 # RANGE FILTER
 
 def test_filter():
-    # v = ((8 * 1000) >> 6) + 50 = 175, recip = (749, 7), shift 15
-    # weights 53 53 1 6 63 45 0 53 53, sw = 327, swx = 2720, recip(327) = (804, 8)
-    window = np.array([0, 10, 40, -20, 5, 14, 100, 13, 12])
-    weights = model.filter_weights(window, 1000, 8, 50, 8, DECAY6)
-    check("hand weights", list(weights) == [53, 53, 1, 6, 63, 45, 0, 53, 53], list(weights))
-    out = model.range_filter(window, 1000, 8, 50, 8, DECAY6, unsigned=False)
-    check("hand 3x3 filter gives 8", out == 8, out)
-    out = model.range_filter(-window, 1000, 8, 50, 8, DECAY6, unsigned=False)
-    check("negated window gives -8", out == -8, out)
+    # v = ((8 * 1000) >> 6) + 475 = 600, recip = (868, 9), t = 19
+    # d      63  64  67  121  .  129  4095  127  0
+    # n       0   1   1    1  .    2     6    1  0
+    # m      63  32  34   61  .   32    64   64  0
+    # t_k    19  17  17   17  .   15     7   17  19
+    # index   7   7   8   25  0   27    31   27  0
+    # weights 20 20 17 1 63 1 0 1 63, sw = 186, swx = 19854, recip(186) = (701, 7)
+    window = np.array([163, 36, 167, -21, 100, 229, -4096, 227, 100])
+    indices = model.filter_weights(window, 1000, 8, 475, 10, tuple(range(32)))
+    check("hand indices", list(indices) == [7, 7, 8, 25, 0, 27, 31, 27, 0], list(indices))
+    weights = model.filter_weights(window, 1000, 8, 475, 10, DECAY6)
+    check("hand weights", list(weights) == [20, 20, 17, 1, 63, 1, 0, 1, 63], list(weights))
+    out = model.range_filter(window, 1000, 8, 475, 10, DECAY6, unsigned=False)
+    check("hand 3x3 filter gives 106", out == 106, out)
+    out = model.range_filter(-window, 1000, 8, 475, 10, DECAY6, unsigned=False)
+    check("negated window gives -106", out == -106, out)
 
     zero_table = (0,) * 32
-    out = model.range_filter(window, 1000, 8, 50, 8, zero_table, unsigned=False)
-    check("sw = 0 keeps the centre", out == 5, out)
+    out = model.range_filter(window, 1000, 8, 475, 10, zero_table, unsigned=False)
+    check("sw = 0 keeps the centre", out == 100, out)
 
-    # A = B = 0 gives v = 1 and S = 0 gives a plain q
+    # A = B = 0 gives v = 1, and S = 2 gives t = 2, so d = 64 has t_k = 0 and d = 4095 has t_k = -10
+    window = np.array([0, 0, 0, 0, 0, 0, 64, 4095, 1])
+    weights = model.filter_weights(window, 0, 0, 0, 2, tuple(range(32)))
+    check("v = 1 and t_k down to -10", list(weights) == [0] * 6 + [31, 31, 31], list(weights))
     weights = model.filter_weights(np.array([0, 0, 0, 0, 0, 0, 0, 0, 5]), 0, 0, 0, 0, tuple(range(32)))
     check("v = 1 and shift 0", list(weights) == [0] * 8 + [31], list(weights))
 

@@ -18,33 +18,40 @@ module dnr_weight_unit (
   logic signed [13:0] backward;
   logic [12:0]        magnitude;
   logic [11:0]        distance_s1;
-  logic [23:0]        square;
-  logic [23:0]        square_s2;
-  logic [34:0]        rows [11];
-  logic [34:0]        sum1a;
-  logic [34:0]        carry1a;
-  logic [34:0]        sum1b;
-  logic [34:0]        carry1b;
-  logic [34:0]        sum1c;
-  logic [34:0]        carry1c;
-  logic [34:0]        sum2a;
-  logic [34:0]        carry2a;
-  logic [34:0]        sum2b;
-  logic [34:0]        carry2b;
-  logic [34:0]        sum3a;
-  logic [34:0]        carry3a;
-  logic [34:0]        sum3b;
-  logic [34:0]        carry3b;
-  logic [34:0]        sum4;
-  logic [34:0]        carry4;
-  logic [34:0]        sum5;
-  logic [34:0]        carry5;
-  logic [34:0]        scaled_sum_s3;
-  logic [34:0]        scaled_carry_s3;
-  logic [4:0]         shift_s3;
-  logic [34:0]        scaled_s4;
-  logic [4:0]         shift_s4;
-  logic [34:0]        quotient;
+  logic [2:0]         exponent;         // n_k
+  logic [12:0]        aligned;
+  logic [5:0]         head;             // d_k >> n_k
+  logic               round_up;
+  logic [12:0]        square;
+  logic [12:0]        square_s2;
+  logic [2:0]         exponent_s2;
+  logic [5:0]         neighbour_shift;  // t_k, two's complement
+  logic [22:0]        rows [10];
+  logic [22:0]        sum1a;
+  logic [22:0]        carry1a;
+  logic [22:0]        sum1b;
+  logic [22:0]        carry1b;
+  logic [22:0]        sum1c;
+  logic [22:0]        carry1c;
+  logic [22:0]        sum2a;
+  logic [22:0]        carry2a;
+  logic [22:0]        sum2b;
+  logic [22:0]        carry2b;
+  logic [22:0]        sum3;
+  logic [22:0]        carry3;
+  logic [22:0]        sum4;
+  logic [22:0]        carry4;
+  logic [22:0]        sum5;
+  logic [22:0]        carry5;
+  logic [22:0]        scaled_sum_s3;
+  logic [22:0]        scaled_carry_s3;
+  logic [5:0]         shift_s3;
+  logic [22:0]        rounding;
+  logic [22:0]        rounded_sum;
+  logic [22:0]        rounded_carry;
+  logic [22:0]        scaled_s4;
+  logic [5:0]         shift_s4;
+  logic [22:0]        quotient;
   logic [4:0]         index;
   logic signed [12:0] sample_s1;
   logic signed [12:0] sample_s2;
@@ -53,7 +60,7 @@ module dnr_weight_unit (
   logic signed [12:0] sample_s5;
 
   // 3:2 compressor, {carry, sum}
-  function automatic logic [69:0] compress(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);
+  function automatic logic [45:0] compress(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
@@ -74,30 +81,43 @@ module dnr_weight_unit (
     sample_s1 <= neighbour;
   end
 
-  // STAGE 2: SQUARE
-  // Folded squarer: row n holds d_n at bit 2n and d_n d_m at bit n + m + 1 for m > n, which
-  // is half the partial products of a general multiplier.
+  // STAGE 2: MANTISSA SQUARE
   always_comb begin
-    square = '0;
-    for (int row = 0; row < 12; row++) begin
-      square = square + ((24'({distance_s1 >> (row + 1), 2'b01}) << (2 * row)) & {24{distance_s1[row]}});
+    exponent = 3'd0;
+    for (int position = 6; position < 12; position++) begin
+      if (distance_s1[position]) exponent = 3'(position - 5);
+    end
+  end
+
+  // mantissa head and the bit below it
+  assign aligned = {distance_s1, 1'b0} >> exponent;
+  assign head = aligned[6:1];
+  assign round_up = aligned[0];
+
+  // Folded squarer of m = h + r. Row n holds h_n at bit 2n and h_n h_j at bit n + j + 1 for
+  // j > n. The rounding bit r adds the row r (2h + 1), so no incrementer precedes the rows.
+  always_comb begin
+    square = 13'({head, 1'b1}) & {13{round_up}};
+    for (int row = 0; row < 6; row++) begin
+      square = square + ((13'({head >> (row + 1), 2'b01}) << (2 * row)) & {13{head[row]}});
     end
   end
 
   always_ff @(posedge stage_clk) begin
     square_s2 <= square;
+    exponent_s2 <= exponent;
     sample_s2 <= sample_s1;
   end
 
   // STAGE 3: SCALE BY THE RECIPROCAL, CARRY-SAVE
-  // The rows of d^2 R and the rounding bit 2^(t - 1) are reduced to a sum and a carry word.
-  // The carry propagation is left to the next stage because the whole multiplier does not fit
-  // one cycle. No row or partial sum reaches 2^35, so no carry is dropped.
+  // The rows of m^2 R are reduced to a sum and a carry word, and the carry propagation is left
+  // to the next stage. The product is below 2^22, so no carry is dropped.
+  assign neighbour_shift = 6'(shift) - 6'({exponent_s2, 1'b0});
+
   always_comb begin
     for (int row = 0; row < 10; row++) begin
-      rows[row] = (35'(square_s2) << row) & {35{recip[row]}};
+      rows[row] = (23'(square_s2) << row) & {23{recip[row]}};
     end
-    rows[10] = (shift == 5'd0) ? 35'd0 : 35'd1 << (shift - 5'd1);
   end
 
   assign {carry1a, sum1a} = compress(rows[0], rows[1], rows[2]);
@@ -105,28 +125,34 @@ module dnr_weight_unit (
   assign {carry1c, sum1c} = compress(rows[6], rows[7], rows[8]);
   assign {carry2a, sum2a} = compress(sum1a, carry1a, sum1b);
   assign {carry2b, sum2b} = compress(carry1b, sum1c, carry1c);
-  assign {carry3a, sum3a} = compress(sum2a, carry2a, sum2b);
-  assign {carry3b, sum3b} = compress(carry2b, rows[9], rows[10]);
-  assign {carry4, sum4} = compress(sum3a, carry3a, sum3b);
-  assign {carry5, sum5} = compress(sum4, carry4, carry3b);
+  assign {carry3, sum3} = compress(sum2a, carry2a, sum2b);
+  assign {carry4, sum4} = compress(sum3, carry3, carry2b);
+  assign {carry5, sum5} = compress(sum4, carry4, rows[9]);
 
   always_ff @(posedge stage_clk) begin
     scaled_sum_s3 <= sum5;
     scaled_carry_s3 <= carry5;
-    shift_s3 <= shift;
+    shift_s3 <= neighbour_shift;
     sample_s3 <= sample_s2;
   end
 
-  // STAGE 4: CARRY PROPAGATION
+  // STAGE 4: ROUNDING AND CARRY PROPAGATION
+  // The rounding bit 2^(t_k - 1) joins here rather than in the multiplier, which keeps the
+  // broadcast t off the stage 3 tree. It is dropped for t_k > 22, where q < 2^22 gives index 0
+  // with or without it, so the sum stays below 2^23.
+  assign rounding = shift_s3[5] ? 23'd0 : (23'd1 << shift_s3[4:0]) >> 1;
+  assign {rounded_carry, rounded_sum} = compress(scaled_sum_s3, scaled_carry_s3, rounding);
+
   always_ff @(posedge stage_clk) begin
-    scaled_s4 <= scaled_sum_s3 + scaled_carry_s3;
+    scaled_s4 <= rounded_sum + rounded_carry;
     shift_s4 <= shift_s3;
     sample_s4 <= sample_s3;
   end
 
   // STAGE 5: TABLE INDEX AND WEIGHT
-  assign quotient = scaled_s4 >> shift_s4;
-  assign index = (|quotient[34:5]) ? 5'd31 : quotient[4:0];
+  // A negative t_k saturates the index, since q is then at least 526,336.
+  assign quotient = scaled_s4 >> shift_s4[4:0];
+  assign index = (shift_s4[5] | (|quotient[22:5])) ? 5'd31 : quotient[4:0];
 
   always_ff @(posedge stage_clk) begin
     weight <= table_entries[6*index +: 6];
