@@ -46,6 +46,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 if {![info exists ::leave_scan_en_free] || !$::leave_scan_en_free} {
     # Functional mode holds scan_en low and shift mode holds it high, as the tester drives it.
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+} else {
+    # scan_en is static in functional mode and switches only at the shift rate, so the flow times its setup against
+    # the shift budget (10 ns less 4 ns outside the block) and not against the functional clocks. Hold is kept.
+    set_max_delay 6000 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
