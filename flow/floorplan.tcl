@@ -51,6 +51,10 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# The area the die was sized for stays with the database, for the floorplan check after placement.
+odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block floorplan_macro_area_um2 $macro_area
+
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]

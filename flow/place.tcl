@@ -6,12 +6,9 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
-# scan_en reaches every flop. The rebuffering inside timing-driven placement made no progress in 25 minutes on a net of
-# that fanout, so the net is held out of it and left to repair_design.
-set scan_enable [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
-set_dont_touch $scan_enable
+set start [clock seconds]
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-unset_dont_touch $scan_enable
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # SCAN CHAINS
 set scan_step stitch
@@ -22,6 +19,7 @@ write_db $flow_dir/global_place.odb
 
 # REPAIR
 # Design repair buffers in LVT. SLVT is released for timing repair alone, which swaps a cell only where a path needs it.
+set start [clock seconds]
 estimate_parasitics -placement
 set_dont_use {*_ASAP7_75t_SL}
 repair_design
@@ -29,6 +27,7 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_SL DFFLQ*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_SL
               DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 10
+puts "place: repair took [expr {[clock seconds] - $start}] s"
 
 # DETAILED PLACEMENT
 detailed_placement

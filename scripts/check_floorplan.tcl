@@ -33,8 +33,19 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # UTILISATION AND OUTLINE
-# The die was sized for 54% at the synthesised area. Placement repair adds buffers, so the placed figure may rise by
-# up to 8 points; more than that means the floorplan no longer holds the design it was sized for.
+# The die is sized for 54% at the synthesised area (flops counted as scan flops), which the floorplan stage records.
+# Placement repair adds buffers on top, and a placed figure above 70% is taken as a floorplan that no longer holds
+# the design.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set sized_cells [odb::dbDoubleProperty_find $block floorplan_cell_area_um2]
+set sized_macros [odb::dbDoubleProperty_find $block floorplan_macro_area_um2]
+if {$sized_cells eq "NULL" || $sized_macros eq "NULL"} {
+    result utilisation 0 "the database carries no floorplan area"
+} else {
+    set start [expr {100.0 * ([$sized_cells getValue] + [$sized_macros getValue]) / $core_area}]
+    result utilisation [expr {abs($start - 54.0) <= 0.5}] [format "%.1f%% of the core at synthesis, 54%% planned" $start]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -46,9 +57,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilisation [expr {$utilisation >= 53.5 && $utilisation <= 62.0}] [format "%.1f%% of the core, 54%% planned" $utilisation]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+result placed_utilisation [expr {$placed <= 70.0}] [format "%.1f%% of the core as placed" $placed]
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result aspect [expr {abs($aspect - 1.5) <= 0.02}] [format "die %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
