@@ -130,11 +130,11 @@ foreach {wrapper edge flush} $plan {
         if {$side ni $touching} { lappend missing $side }
     }
     result flush_$wrapper [expr {![llength $missing]}] "touches {$touching}, planned {$flush}"
-    set placed($wrapper) $box
+    set macro_box($wrapper) $box
 }
 
-if {[info exists placed(u_lap_delay0)] && [info exists placed(u_lap_delay1)]} {
-    set channel [um [expr {[$placed(u_lap_delay1) xMin] - [$placed(u_lap_delay0) xMax]}]]
+if {[info exists macro_box(u_lap_delay0)] && [info exists macro_box(u_lap_delay1)]} {
+    set channel [um [expr {[$macro_box(u_lap_delay1) xMin] - [$macro_box(u_lap_delay0) xMax]}]]
     result delay_channel [expr {$channel >= 35.0 && $channel <= 45.0}] [format "%.2f um between the fine delay macros, about 40 planned" $channel]
 }
 
