@@ -421,6 +421,62 @@ residue  access                 ``c``                  rows
 The three reads of a word fall in its first three columns, so a last word of
 two cells needs no extra advances.
 
+Floorplan
+---------
+
+The die is a rectangle of 1.5:1 sized at the first synthesis for 54%
+utilisation of standard cells and macros, and it is fixed at RTL freeze. The
+sizes below come from commit 8205d0f (``make floorplan``):
+
+============================== ==================================
+quantity                       value
+============================== ==================================
+standard cells, flops as SDFH  11,808 um2
+macros                         5,287 um2
+core                           219.186 x 144.450 um (31,662 um2)
+die                            223.506 x 148.770 um (33,251 um2)
+margin, die to core            2.16 um (8 rows)
+============================== ==================================
+
+Data flows from west to east. The fine line macros stand in the north-west
+and south-west corners and the level lines at a third of the width on the
+north and south edges, all with their pins turned east (MY), towards the raw
+window and the coarse filters. The two fine delay macros stand on the south
+edge with their pin edges facing each other across a 40 um channel, which
+holds the fine filter and the ``L0`` reconstruction. A 20 um column east of
+them holds the remosaic, and the colour-difference line sits in the
+north-east corner above the output pins. Every macro has a 2 um keep-out, and
+rows shorter than 14 um are removed and blocked, because they would hold no
+tap of their own.
+
+======================== ============ ========================
+ports                    edge         layers
+======================== ============ ========================
+``s_axis_*``             west, middle M4, M6
+``m_axis_*``             east, middle M4, M6
+``axil_*``, ``irq``      north        M5, M7
+``clk``, ``ctrl_clk``    south, middle M5, M7
+resets, scan             south        M5, M7
+======================== ============ ========================
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, straps of
+0.12 um on M5 at a 5.4 um pitch that also reach the macros' M4 supply pins,
+and a mesh of 1.6 um straps at a 24 um pitch on M8 and M9. The block's supply
+pins are on M9.
+
+Timing budget
+-------------
+
+The period of ``clk`` is 941 ps. With 28 ps of setup uncertainty, about
+50 ps of flop setup and clock-to-output, and the 5% late derate, about 820 ps
+of logic and wire remain for a register-to-register path, which is the depth
+that the pipeline is cut to. A stream input arrives 425 ps after the mean
+clock arrival at its port registers, which leaves about 450 ps for the input
+buffer and wire to the first register, and an output leaves 470 ps before the
+next edge. A macro read takes 218 ps from its clock, 240 ps with the 10%
+derate of its typical-only view, so the wrappers register the read data next
+to the macro.
+
 Clocks and resets
 -----------------
 
