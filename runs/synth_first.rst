@@ -2,8 +2,8 @@ First synthesis and the choice of LEVELS
 ========================================
 
 Runs: ``make synth`` (``flow/synth.tcl``, hierarchy kept for the count, then
-flattened), first at commit fb93868 with the range filter of commit 9d6b00c,
-which gave 118,069 cells, then at commit 8205d0f after the weight arithmetic
+flattened), first at commit fb93868 with the range filter from the work tree
+(committed later in 9d6b00c), which gave 118,069 cells, then at commit 8205d0f after the weight arithmetic
 changed. The table is the second run, in Yosys cells on ASAP7 (LVT, SS),
 macros excluded, from ``build/flow/reports/synth_cells.txt``.
 
