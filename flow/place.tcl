@@ -30,8 +30,8 @@ repair_timing -setup -setup_margin 10
 puts "place: repair took [expr {[clock seconds] - $start}] s"
 
 # DETAILED PLACEMENT
+# optimize_mirroring is left out: it flipped a few cells differently between two runs of the same input.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REPORTS
