@@ -73,9 +73,10 @@ ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff_early
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	bash scripts/reset_sim.sh
 	$(MAKE) ci-flow
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
-	rm -rf $(FLOW_DIR) $(LIB_DIR) build/signoff_ci build/signoff_early
+	rm -rf $(FLOW_DIR) $(LIB_DIR) build/signoff_ci build/signoff_early build/reset_sim

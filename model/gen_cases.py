@@ -206,10 +206,23 @@ def errors_case():
     return dict(cfg=DEFAULT_CONFIG, geometry=geometry, beats=beats, notes=notes, irq_enable=IRQ_ALL)
 
 
+# Heavy noise and a short coarse shift give the coarse filter's weight units large distances and indices across the table.
+NOISY_CONFIG = model.Config(levels=(
+    model.LevelSettings(a=6, b=24, s=8, table=decay_table(6)),
+    model.LevelSettings(a=1, b=2, s=2, table=decay_table(5)),
+    model.LevelSettings(a=1, b=1, s=1, table=decay_table(7)),
+))
+
+
+def noisy_scene(width, height, rng):
+    return smooth_scene(width, height, rng, noise=8.0, flat_patches=1)
+
+
 def all_cases():
     return {
         "workload": plain_case([(256, 32)] * 3, [101, 102, 103]),
-        "backpressure": plain_case([(256, 24)] * 2, [201, 202]),
+        "backpressure": plain_case([(256, 24)] * 2, [201, 202], cfg=NOISY_CONFIG, maker=noisy_scene,
+                                   note="strong noise, and settings that spread the coarse filter's table indices"),
         "widths": plain_case([(256, 24), (208, 24), (256, 24)], [301, 302, 303]),
         "small": plain_case([(24, 24), (24, 24), (28, 28)], [401, 402, 403]),
         "tall": plain_case([(24, 8188)], [501], maker=tall_scene),
