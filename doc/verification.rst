@@ -1,0 +1,112 @@
+Fowler-DNR verification
+=======================
+
+The design is checked against the Python model, which implements the
+arithmetic of the specification, and against the interface specification at
+its ports. The top-level testbench was written from the two specifications
+alone, without reading the RTL.
+
+Model and test cases
+--------------------
+
+``model/dnr_model.py`` is the frame model and ``model/dnr_stream.py`` the
+frame rules of the input stream. ``python3 model/test_model.py`` runs the
+model's own checks (the reciprocal table, flat frames, a hand-worked filter
+window, saturation, every stream rule). ``python3 model/gen_cases.py`` writes
+the cases in ``tests/cases/``, each with a ``notes.txt`` that says what it
+holds:
+
+================ ======================================================= ========================
+case             frames                                                  purpose
+================ ======================================================= ========================
+``workload``     3 x 256 x 32, back to back                               throughput, power
+``backpressure`` 2 x 256 x 24, strong noise, short coarse shifts           random stalls
+``widths``       256, 208 and 256 wide, 24 lines                          width change
+``small``        24 x 24 twice, then 28 x 28                              smallest frame
+``tall``         24 x 8188                                                tallest frame
+``errors``       3 x 64 x 24 with a short line, a long line, stray        frame errors
+                 pixels and an early ``tuser``
+``saturate``     128 x 24 with extremes and zero tables                   saturation, zero weights
+================ ======================================================= ========================
+
+Testbench runs
+--------------
+
+``tb/fowler_dnr_tb.sv`` has twelve runs (``design.json``). Every run compares
+the output beats bit for bit with the case, checks the AXI4-Stream rules at
+both ports, and ends on ``BENCH PASS`` or ``BENCH FAIL``.
+
+======================== ====================================================================
+run                      what it checks beyond the output data
+======================== ====================================================================
+``workload``             one pixel a cycle across frame boundaries (``FIGURE input_pixels``
+                         and ``input_cycles``)
+``backpressure`` (two    random ``m_axis_tready`` (single stalls, bursts, long stalls,
+seeds)                   toggling) and ``s_axis_tvalid`` gaps, in every phase of a column
+``widths``               the wait for a frame of another width
+``small``, ``tall``      the 128-cycle row period and the largest ``H``
+``errors``               the three frame errors, ``STATUS`` bits, W1C and ``irq``
+``reset_core``           core reset mid-frame, idle and during a stall; no handshake while in
+                         reset; ``s_axis_tready`` back in the cycle the specification gives
+``reset_ctrl``           control reset mid-transaction and mid-frame; the frame in flight
+                         finishes with its captured settings
+``registers``            every register, every ``wstrb`` pattern, tables, unmapped addresses
+``saturate``             saturation of every stage, zero weight sums
+``concurrent``           register traffic during frames, clamping of ``WIDTH`` and ``HEIGHT``
+======================== ====================================================================
+
+The runs take 30 s of processor time together
+(``signoff run signoff/fowler_dnr.toml --only bench`` at commit 553029a).
+
+Coverage and mutants
+--------------------
+
+``signoff run --only coverage`` on the RTL of commit 8205d0f (unchanged
+since) reached 99.9% of the RTL's lines and 99.4% of its branches, before the
+``backpressure`` case changed. ``signoff run --only mutants`` at commit
+553029a caught 26 of 30 mutants over all
+modules and 19 of 20 in control logic. Four mutants survive:
+
+====================================================== ==================================================
+survivor                                               analysis
+====================================================== ==================================================
+clock inverted at the gate of one ``TABLE0`` entry     A table write strobe lasts a ``ctrl_clk`` cycle,
+                                                       two ``clk`` edges, so an entry loaded on the
+                                                       falling edge holds the same value. No test at the
+                                                       ports can see it.
+``u_laplacian1``: the shift enable inverted            The ``G1`` sample at its input is held for two
+                                                       advances, so loading it on the other advance of
+                                                       the pair gives the same delay line.
+``u_lap_delay``: a bit of the ring's upper wrap stuck  ``ring14`` with an offset of -1 never exceeds 13,
+                                                       so that branch is unreachable.
+``u_stream_in``: bit 3 of ``row_top_q`` inverted       Not analysed. It is listed as a weakness of the
+                                                       bench.
+====================================================== ==================================================
+
+A fifth survivor of an earlier draw, a carry-save bit of a coarse weight
+unit's square, was caught once the ``backpressure`` case carried strong noise
+and short coarse shifts.
+
+Other checks
+------------
+
+- ``scripts/reset_sim.sh``: a four-state simulation in Icarus of the RTL
+  mapped to Yosys generic gates, with every register starting unknown. Both
+  resets are held for 32 cycles, and the script fails if any control output
+  is unknown after that. It was seen to fail on a copy of ``dnr_csr`` with one
+  register left without reset. A wrapper copy with ``read_q`` left without
+  reset still passed, because that register reaches only data.
+- ``scripts/check_floorplan.tcl``: holds the placed database to the floorplan
+  and scan targets. It was seen to fail on a database with one macro flipped,
+  one pin moved and one chain cut.
+
+Known weaknesses
+----------------
+
+- A ``STATUS`` write of 1 in the same cycle as the event that sets the bit
+  can't be placed from the ports, so "set wins" is not tested.
+- The tables are written only between frames in the bench; a write during a
+  frame is specified as leaving that frame's output unspecified and is not
+  checked.
+- Gate-level simulation of the synthesised and final netlists has not been
+  run yet.

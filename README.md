@@ -1,0 +1,89 @@
+# Fowler-DNR
+
+Fowler-DNR is the RGBW low-light denoise and remosaic engine of the camera ISP.
+It splits the white samples of a raw 10-bit RGBW stripe into a three-level
+Laplacian pyramid, denoises each level with a 3x3 range filter, rebuilds the
+white plane and remosaics it with the colour differences to a 10-bit RGGB
+Bayer stream, one pixel a cycle. It is one flat block on ASAP7 at 1.0625 GHz
+with seven SRAM macros and about 90,000 standard cells.
+
+![Placement at commit 64bdd35](runs/place.png)
+
+The design is **not signed off**. The layout has been taken through placement
+only; clock trees, routing, GDS and the full sign-off run are still to come.
+
+## Targets and results
+
+The layout figures come from commit 64bdd35 ("place-2" and "synth-2" are
+rows of the run table in `runs/index.rst`), and the bench, coverage and
+mutant figures from the commits their rows name. The RTL has not changed
+since commit 8205d0f.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput | at least 1.0 input pixel a cycle | 1.0 (24,576 pixels in 24,576 cycles) | bench `workload` at 553029a |
+| bit-exact with the model | every output pixel | 12 of 12 bench runs pass | `signoff run --only design,bench` at 553029a |
+| core clock at SS | 941.18 ps, 5% OCV, 28 ps uncertainty | +54 ps worst setup slack, placed, ideal clocks | place-2 |
+| size | about 50,000 cells planned; at most 150,000 synthesised | 92,594 cells | synth-2 |
+| outline | 1.5:1, 54% utilisation | 223.506 x 148.770 um die, 54.0% | place-2 floorplan |
+| SLVT share | at most 32% of cells | 0% | place-2 |
+| signal layers | M1 to M7, grid on M8 and M9 | held by `scripts/check_floorplan.tcl` | place-2 |
+| scan | full scan, 16 chains, one clock each | 10,932 SDFH flops in 16 chains (15 on `clk`, 1 on `ctrl_clk`) | place-2 |
+| line and branch coverage | at least 90% | 99.9% and 99.4% | `signoff run --only coverage` at 174ad73 |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% | `signoff run --only mutants` at 553029a |
+| insertion delay | at most 350 ps (`clk`), 420 ps (`ctrl_clk`) | not measured: no clock tree yet | |
+| core skew | at most 80 ps | not measured: no clock tree yet | |
+| setup and hold, SS and FF | no negative slack, both modes | not measured: no routed layout yet | |
+| static IR drop | at most 3% on each rail | not measured: no routed layout yet | |
+
+## What is closed and what is open
+
+Closed at this commit:
+- The specification, interface specification, design review table and
+  integration notes (`doc/`).
+- The bit-exact Python model, its test-case generator and the stripe-seam
+  analysis (`model/`, `tests/cases/`).
+- The RTL of every unit of the plan (`rtl/`), and the self-checking testbench
+  with twelve runs (`tb/`).
+- Constraints for the `func` and `shift` modes (`constraints/`), and the flow
+  through synthesis, floorplan, grid, scan and placement (`flow/`).
+- The early sign-off check of the constraints and taps on the placed database.
+
+Open:
+- Clock tree synthesis, routing, fill, GDS, the hand-off views and the full
+  `signoff run` in both modes. `signoff/pending` lists every check that needs
+  the final netlist or a routed layout; none of them has been run yet.
+- The project's own scripts for scan shift through every chain, insertion
+  delay and skew.
+- LEVELS stays at 3 although an estimate puts LEVELS = 2 about 7% nearer the
+  planned 50,000 cells (`runs/synth_first.rst`).
+- Four mutants survive; `doc/verification.rst` gives each one's analysis
+  (one is not analysed yet).
+
+The block is flat, so the sign-off's flat timing across a hierarchy has
+nothing to judge.
+
+## Tools
+
+The project needs, on the machine:
+- `signoff`, the sign-off command. Only its SIGNOFF PASS signs the block off.
+- Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, GNU make and
+  Python 3 with NumPy.
+- The ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
+  (default `/opt/orfs/flow`), read in place.
+
+## Use
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs `signoff run signoff/fowler_dnr.toml --only lock,design,bench,mutants`,
+the four-state reset check `scripts/reset_sim.sh`, the flow through placement,
+`signoff run --early` on the placed database and `scripts/check_floorplan.tcl`.
+It takes about 40 minutes, most of it in global placement. Other targets: `make synth`, `make floorplan`,
+`make place`. Results go to `build/`, which is never committed.
+
+`python3 model/gen_cases.py` writes the test cases, `python3
+model/test_model.py` checks the model, and `python3 model/seams.py` measures
+the stripe seams.
