@@ -8,12 +8,12 @@ the arithmetic and the pipeline in the specification.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set under ``build/views/``: the GDS, the LEF
-abstract, Liberty timing models at SS, TT and FF (each written in an OpenROAD
-session with that corner alone), the final netlist, the SPEF at each corner and
-the constraints of both modes. The fakeram Liberty files are typical-only
-views, so every timing figure through a macro is an estimate, and sign-off
-derates the macros by 10%.
+The hand-off set is the GDS, the LEF abstract, Liberty timing models at SS, TT
+and FF (each written in an OpenROAD session with that corner alone), the final
+netlist, the SPEF at each corner and the constraints of both modes. The layout
+is not routed yet, so none of these views exists at this revision. The fakeram
+Liberty files are typical-only views, so every timing figure through a macro
+is an estimate, and sign-off derates the macros by 10%.
 
 Clocks
 ------
