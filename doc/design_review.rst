@@ -62,7 +62,8 @@ from the same kind of review of a later change to the pipeline.
      - medium
      - One filter for ``L0`` and one shared by ``L1`` and ``G2`` in fixed
        slots.
-     - Cell count by module at the first synthesis (run records).
+     - Cell count by module at the first synthesis (run record of the first
+       synthesis).
    * - R7
      - ``L1'(4)`` needs ``G2'(3)``, ready after input row 23, not 21.
      - medium
@@ -80,7 +81,9 @@ from the same kind of review of a later change to the pipeline.
        shift hold is not repaired.
      - medium
      - The flow's constraints leave ``scan_en`` free; sign-off's modes hold it.
-     - Shift-mode hold in the sign-off run; the scan shift simulation.
+     - Shift-mode hold in the sign-off run and the scan shift simulation,
+       neither run yet; the flow's own timing bounds ``scan_en`` by the shift
+       budget (run place-1).
    * - R10
      - At three levels an output pixel reaches about 17 raw columns to each
        side, past the 8-column apron, so adjacent stripes can differ at the
