@@ -77,6 +77,7 @@ ci:
 	bash scripts/reset_sim.sh
 	$(MAKE) ci-flow
 	$(OPENROAD) scripts/check_floorplan.tcl
+	bash scripts/scan_sim.sh $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/scan_chains.txt
 
 clean:
-	rm -rf $(FLOW_DIR) $(LIB_DIR) build/signoff_ci build/signoff_early build/reset_sim
+	rm -rf $(FLOW_DIR) $(LIB_DIR) build/signoff_ci build/signoff_early build/reset_sim build/scan_sim

@@ -96,6 +96,14 @@ Other checks
   is unknown after that. It was seen to fail on a copy of ``dnr_csr`` with one
   register left without reset. A wrapper copy with ``read_q`` left without
   reset still passed, because that register reaches only data.
+- ``scripts/scan_sim.sh``: writes the netlist of a database, traces each
+  chain from ``scan_in[n]`` to ``scan_out[n]``, and shifts a random pattern
+  through all 16 chains in Verilator with ``scan_en`` high, cell models built
+  from Liberty. Every bit must come out after exactly the chain's length with
+  the chain's polarity (each SDFH inverts). On the placed database of run
+  place-2 all 16 chains pass. It was seen to fail on a copy with one flop's
+  scan enable tied low, one with a chain cut and rejoined, and one with a
+  cell that has no model. It proves connection, order and polarity, not hold.
 - ``scripts/check_floorplan.tcl``: holds the placed database to the floorplan
   and scan targets. It was seen to fail on a database with one macro flipped,
   one pin moved and one chain cut.

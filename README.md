@@ -28,7 +28,7 @@ since commit 8205d0f.
 | outline | 1.5:1, 54% utilisation | 223.506 x 148.770 um die, 54.0% | place-2 floorplan |
 | SLVT share | at most 32% of cells | 0% | place-2 |
 | signal layers | M1 to M7, grid on M8 and M9 | held by `scripts/check_floorplan.tcl` | place-2 |
-| scan | full scan, 16 chains, one clock each | 10,932 SDFH flops in 16 chains (15 on `clk`, 1 on `ctrl_clk`) | place-2 |
+| scan | full scan, 16 chains, one clock each | 10,932 SDFH flops in 16 chains (15 on `clk`, 1 on `ctrl_clk`), each shifting end to end in simulation | place-2, `scripts/scan_sim.sh` |
 | line and branch coverage | at least 90% | 99.9% and 99.4% | `signoff run --only coverage` at 174ad73 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% | `signoff run --only mutants` at 553029a |
 | insertion delay | at most 350 ps (`clk`), 420 ps (`ctrl_clk`) | not measured: no clock tree yet | |
@@ -53,8 +53,9 @@ Open:
 - Clock tree synthesis, routing, fill, GDS, the hand-off views and the full
   `signoff run` in both modes. `signoff/pending` lists every check that needs
   the final netlist or a routed layout; none of them has been run yet.
-- The project's own scripts for scan shift through every chain, insertion
-  delay and skew.
+- The project's own script for insertion delay and skew. The scan shift
+  simulation (`scripts/scan_sim.sh`) runs on the placed netlist; it has not
+  run on a routed one.
 - LEVELS stays at 3 although an estimate puts LEVELS = 2 about 7% nearer the
   planned 50,000 cells (`runs/synth_first.rst`).
 - Four mutants survive; `doc/verification.rst` gives each one's analysis
@@ -80,7 +81,8 @@ The test command, which `.ci/run` calls:
 
 It runs `signoff run signoff/fowler_dnr.toml --only lock,design,bench,mutants`,
 the four-state reset check `scripts/reset_sim.sh`, the flow through placement,
-`signoff run --early` on the placed database and `scripts/check_floorplan.tcl`.
+`signoff run --early` on the placed database, `scripts/check_floorplan.tcl`
+and the scan shift simulation through all 16 chains, `scripts/scan_sim.sh`.
 It takes about 40 minutes, most of it in global placement. Other targets: `make synth`, `make floorplan`,
 `make place`. Results go to `build/`, which is never committed.
 
