@@ -35,17 +35,17 @@ line and ``H`` lines, and its pixel ``(x, y)`` is the result at input column
 Number formats
 --------------
 
-========================= ===================== =========================================
-quantity                  format                range
-========================= ===================== =========================================
-raw sample ``p``          10-bit unsigned       0 to 1023
-Gaussian ``G0, G1, G2``   12-bit unsigned, 2 fractional bits   0 to 4095
-Laplacian ``L0, L1``      13-bit signed         -4096 to 4095
-denoised ``G2'``          12-bit unsigned       0 to 4095
-weight ``w``              6-bit unsigned        0 to 63
-colour difference ``D``   12-bit signed         -2046 to 2046
-reciprocal mantissa ``R`` 10-bit unsigned       514 to 1016
-========================= ===================== =========================================
+=============================== ================================== =============
+quantity                        format                             range
+=============================== ================================== =============
+raw sample ``p``                10-bit unsigned                    0 to 1023
+Gaussian ``G0``, ``G1``, ``G2`` 12-bit unsigned, 2 fractional bits 0 to 4095
+Laplacian ``L0``, ``L1``        13-bit signed                      -4096 to 4095
+denoised ``G2'``                12-bit unsigned                    0 to 4095
+weight ``w``                    6-bit unsigned                     0 to 63
+colour difference ``D``         12-bit signed                      -2046 to 2046
+reciprocal mantissa ``R``       10-bit unsigned                    514 to 1016
+=============================== ================================== =============
 
 Every right shift by ``n > 0`` rounds half up, which is ``(v + 2^(n-1)) >> n``
 with an arithmetic shift for signed values. Every result named in this section
@@ -208,18 +208,18 @@ Every stage advances in lockstep with the input, one position a cycle, on the
 signal ``advance``. A stage emits a row once the last input row that it needs
 has arrived:
 
-==================== ==========================
-stream row           ready after input row
-==================== ==========================
-``G0(r)``            ``r + 1``
-``G1(j)``            ``2j + 3``
-``G2(k)``            ``4k + 7``
-``G2'(k)``           ``4k + 11``
-``L1(j)``            ``2j + 11``
+====================== =====================
+stream row             ready after input row
+====================== =====================
+``G0(r)``              ``r + 1``
+``G1(j)``              ``2j + 3``
+``G2(k)``              ``4k + 7``
+``G2'(k)``             ``4k + 11``
+``L1(j)``              ``2j + 11``
 ``L1'(j)``, ``G1'(j)`` ``2j + 15``
-``L0(r)``            ``r + 5``
-``G0'(r)``, output   ``r + 17``
-==================== ==========================
+``L0(r)``              ``r + 5``
+``G0'(r)``, output     ``r + 17``
+====================== =====================
 
 Every level-1 and level-2 row appears in an odd input row, so the coarse
 streams come in bursts of one level-1 column every two cycles and one level-2
@@ -449,15 +449,15 @@ north-east corner above the output pins. Every macro has a 2 um keep-out, and
 rows shorter than 14 um are removed and blocked, because they would hold no
 tap of their own.
 
-======================== ============ ========================
-ports                    edge         layers
-======================== ============ ========================
-``s_axis_*``             west, middle M4, M6
-``m_axis_*``             east, middle M4, M6
-``axil_*``, ``irq``      north        M5, M7
-``clk``, ``ctrl_clk``    south, middle M5, M7
-resets, scan             south        M5, M7
-======================== ============ ========================
+======================== ============== ========
+ports                    edge           layers
+======================== ============== ========
+``s_axis_*``             west, middle   M4, M6
+``m_axis_*``             east, middle   M4, M6
+``axil_*``, ``irq``      north          M5, M7
+``clk``, ``ctrl_clk``    south, middle  M5, M7
+resets, scan             south          M5, M7
+======================== ============== ========
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps of
 0.12 um on M5 at a 5.4 um pitch that also reach the macros' M4 supply pins,
@@ -480,12 +480,12 @@ to the macro.
 Clocks and resets
 -----------------
 
-=========== =========== ================================= ============== ========
-clock       period      source                            insertion      skew
-=========== =========== ================================= ============== ========
-``clk``     941.18 ps   port ``clk``                      at most 350 ps at most 80 ps
-``ctrl_clk`` 1882.35 ps port ``ctrl_clk``, ``clk`` / 2     at most 420 ps
-=========== =========== ================================= ============== ========
+============ =========== ================================ ============== ============
+clock        period      source                           insertion      skew
+============ =========== ================================ ============== ============
+``clk``      941.18 ps   port ``clk``                     at most 350 ps at most 80 ps
+``ctrl_clk`` 1882.35 ps  port ``ctrl_clk``, ``clk`` / 2   at most 420 ps
+============ =========== ================================ ============== ============
 
 The chip's clock controller divides ``ctrl_clk`` from ``clk`` with its rising
 edges on every other rising edge of ``clk`` at our ports. The constraints make
