@@ -1,0 +1,59 @@
+source [file dirname [info script]]/load.tcl
+
+# FAST CORNER
+# As in the tree stage, the fast cells are read beside the slow ones and each corner is a scene of the one mode.
+set slow_libs {}
+foreach lib [get_libs *] {
+    lappend slow_libs [get_name $lib]
+}
+foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_FF_*.lib $lib_dir/asap7sc7p5t_*_SLVT_FF_*.lib]] {
+    read_liberty $lib
+}
+set fast_libs $macros
+foreach lib [get_libs *] {
+    if {[get_name $lib] ni $slow_libs} {
+        lappend fast_libs [get_name $lib]
+    }
+}
+
+read_db $flow_dir/cts.odb
+define_scene ss -mode [sta::cmd_mode_name] -liberty $slow_libs
+define_scene ff -mode [sta::cmd_mode_name] -liberty $fast_libs
+prepare_design
+# ctrl_clk enters at its own port, so STA finds no path from clk to it (STA-1062), as in the tree stage.
+set ::clock_tree_built 1
+suppress_message STA 1062
+read_constraints
+
+set reports $flow_dir/reports
+
+# GLOBAL ROUTING
+set_routing_layers -signal M1-M7 -clock M1-M7
+set_global_routing_layer_adjustment M1-M7 0.25
+set start [clock seconds]
+# Routing goes on past overflow, so that the congestion report shows where it lies.
+global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+puts "grt: global routing took [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+check_antennas -report_file $reports/grt_antenna.txt
+
+# TIMING ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+set slack $reports/grt_slack.txt
+report_worst_slack -max > $slack
+report_tns -max >> $slack
+report_worst_slack -min >> $slack
+report_tns -min >> $slack
+foreach scene {ss ff} {
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -format end >> $slack
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -format end >> $slack
+}
+report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $reports/grt_paths.txt
+report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    >> $reports/grt_paths.txt
+report_clock_skew -setup >> $slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $slack
+
+write_db $flow_dir/grt.odb
