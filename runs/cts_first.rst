@@ -26,9 +26,10 @@ along::
    clk        ss     registers    10737    358.5    423.5    573.1    214.6
    ctrl_clk   ss     registers      195    153.2    155.2    156.5      3.3
 
-Hold before repair was -332 ps at 4,176 endpoints. ``ctrl_clk`` arrived
-270 ps ahead of ``clk``, which every crossing paid for, and a crossing into
-``u_csr`` missed setup by 22 ps. The run was stopped during hold repair.
+Hold before repair was -332 ps at 4,176 endpoints, and setup -22 ps at a
+scan input in ``u_csr``. ``ctrl_clk`` arrived 270 ps ahead of ``clk``, which
+every crossing between the domains pays for. The run was stopped during hold
+repair.
 
 Changes
 -------
@@ -61,16 +62,16 @@ cts-3
 The arrival at the registers (flops only, clock gates left out) and at the
 macros, as the SDC's mean-arrival procedure measures it:
 
-=========== ====== ========== ======= ======= ======= =======
-clock       corner sinks      min     mean    max     spread
-=========== ====== ========== ======= ======= ======= =======
-``clk``     SS     registers  312.9   366.3   410.5   97.6
-``clk``     SS     macros     365.2   395.1   414.3   49.1
-``clk``     FF     registers  199.8   235.3   264.3   64.5
-``clk``     FF     macros     223.5   247.6   262.6   39.0
-``ctrl_clk`` SS    registers  338.3   340.0   341.3   3.0
-``ctrl_clk`` FF    registers  204.1   205.5   206.6   2.5
-=========== ====== ========== ======= ======= ======= =======
+============ ====== ========= ===== ===== ===== ======
+clock        corner sinks     min   mean  max   spread
+============ ====== ========= ===== ===== ===== ======
+``clk``      SS     registers 312.9 366.3 410.5 97.6
+``clk``      SS     macros    365.2 395.1 414.3 49.1
+``clk``      FF     registers 199.8 235.3 264.3 64.5
+``clk``      FF     macros    223.5 247.6 262.6 39.0
+``ctrl_clk`` SS     registers 338.3 340.0 341.3 3.0
+``ctrl_clk`` FF     registers 204.1 205.5 206.6 2.5
+============ ====== ========= ===== ===== ===== ======
 
 Before repair, setup was +9.7 ps and hold -80.5 ps at 3,291 endpoints, the
 worst at ``u_fine_line0``'s write data. Setup repair resized two cells, and
@@ -97,7 +98,7 @@ worst setup slack (ps)       +54        +14.6      -38.5
 total negative slack (ps)    0          0          -240
 worst hold slack, FF (ps)               +4.2       -37.1
 worst hold slack, SS (ps)               +13.3      -11.4
-total hold slack (ps)                   0          -3,387
+total negative hold (ps)                0          -3,387
 hold buffers                            6,932
 cell area (um2)              17,215     18,240
 utilisation                  54%        58%
@@ -123,4 +124,19 @@ Open items
   ``repair_design`` there.
 * Not measured: clock slew, the arrival of the port registers against the
   mean at each corner, timing at TT, and sign-off's own timing on these
-  databases. Detailed routing was started from the global-route database.
+  databases.
+
+Detailed routing
+----------------
+
+``flow/route.tcl`` was started from the global-route database on eight
+threads and had not finished when this record was written. Pin access took
+6 minutes, and the first pass 17 minutes at 12.9 GB, leaving 16,572
+violations, most of them on M1 to M3::
+
+   [INFO DRT-0199]   Number of violations = 16572.
+   Short              554     34   1890     45    300     12     28      1      5      0      2      0      0
+   Total wire length = 443117 um.
+   Total number of vias = 894018.
+
+Whether the later passes clear them is not known yet.

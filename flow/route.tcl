@@ -1,0 +1,13 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $flow_dir/grt.odb
+prepare_design
+
+# DETAILED ROUTING
+# The guides come from global routing in the database, on the same layers.
+set_routing_layers -signal M1-M7 -clock M1-M7
+set start [clock seconds]
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
+puts "route: detailed routing took [expr {[clock seconds] - $start}] s"
+
+write_db $flow_dir/route.odb
