@@ -26,11 +26,14 @@ LIBERTY_FLAVOURS := LVT SLVT
 LIBERTY_CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow ci clean tools
+.PHONY: synth floorplan place cts grt route ci-flow ci clean tools
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place.png
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
 
 # LIBERTY
 # Unpacked copies of the kit's cell Liberty, read by Yosys and OpenROAD alike
@@ -64,6 +67,15 @@ $(FLOW_DIR)/scan.odb: flow/scan.tcl flow/load.tcl $(FLOW_DIR)/pdn.odb
 
 $(FLOW_DIR)/place.odb: flow/place.tcl flow/scan.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl
+
+$(FLOW_DIR)/cts.odb: flow/cts.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/place.odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
+
+$(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl
+
+$(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
 $(FLOW_DIR)/reports/place.png: flow/picture.tcl $(FLOW_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl

@@ -1,18 +1,23 @@
 Runs
 ====
 
-Each row is one run of the flow in ``build/flow`` at the commit given. The
+Each row is one run of the flow at the commit given (the clock-tree and
+global-route runs in ``build/cts``, from a copy of the place-2 database). The
 first synthesis read the range filter from the work tree before it was
 committed in 9d6b00c. WNS and
-TNS are setup at SS with ideal clocks before the tree, 5% derates and 28 ps of
-uncertainty. Hold, overflow and DRC are measured from global routing on, so a
-placement run leaves them blank.
+TNS are setup at SS with 5% derates and 28 ps of uncertainty, with ideal
+clocks before the tree. Hold is the worst at FF; cts-1's figures are before
+repair, and it ran an earlier version of ``flow/cts.tcl`` than the one
+committed. Blank cells were not measured.
 
-======= ======= ========= ======== ========== ==== ======== === ============= ===============
-run     commit  stage     WNS (ps) TNS (ps)   hold overflow DRC cell area     record
-======= ======= ========= ======== ========== ==== ======== === ============= ===============
-synth-1 fb93868 synthesis                                       118,069 cells synth_first.rst
-place-1 9d6b00c placement -258     -1,256,494                   20,120 um2    place_first.rst
-synth-2 8205d0f synthesis                                       92,594 cells  synth_first.rst
-place-2 64bdd35 placement +54      0                            17,215 um2    place_first.rst
-======= ======= ========= ======== ========== ==== ======== === ============= ===============
+======= ======= ============ ======== ========== ========= ======== === ============= ===============
+run     commit  stage        WNS (ps) TNS (ps)   hold (ps) overflow DRC cell area     record
+======= ======= ============ ======== ========== ========= ======== === ============= ===============
+synth-1 fb93868 synthesis                                               118,069 cells synth_first.rst
+place-1 9d6b00c placement    -258     -1,256,494                        20,120 um2    place_first.rst
+synth-2 8205d0f synthesis                                               92,594 cells  synth_first.rst
+place-2 64bdd35 placement    +54      0                                 17,215 um2    place_first.rst
+cts-1   d024af2 clock tree   -22                 -332                                 cts_first.rst
+cts-3   d024af2 clock tree   +14.6    0          +4.2                   18,240 um2    cts_first.rst
+grt-1   d024af2 global route -38.5    -240       -37.1     0            18,240 um2    cts_first.rst
+======= ======= ============ ======== ========== ========= ======== === ============= ===============
