@@ -68,10 +68,10 @@ $(FLOW_DIR)/scan.odb: flow/scan.tcl flow/load.tcl $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/place.odb: flow/place.tcl flow/scan.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl
 
-$(FLOW_DIR)/cts.odb: flow/cts.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.odb: flow/cts.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/place.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
 
-$(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/cts.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl
 
 $(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb

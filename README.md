@@ -9,8 +9,10 @@ with seven SRAM macros and about 90,000 standard cells.
 
 ![Placement at commit 64bdd35](runs/place.png)
 
-The design is **not signed off**. The layout has been taken through placement
-only; clock trees, routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. CI takes the layout through placement. The
+clock-tree and global-route stages have run once from a copy of the placed
+database (runs cts-3 and grt-1); detailed routing, GDS and the full sign-off
+run are still to come.
 
 ## Targets and results
 
@@ -31,9 +33,10 @@ since commit 8205d0f.
 | scan | full scan, 16 chains, one clock each | 10,932 SDFH flops in 16 chains (15 on `clk`, 1 on `ctrl_clk`), each shifting end to end in simulation | place-2, `scripts/scan_sim.sh` |
 | line and branch coverage | at least 90% | 99.9% and 99.4% | `signoff run --only coverage` at 174ad73 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% | `signoff run --only mutants` at 553029a |
-| insertion delay | at most 350 ps (`clk`), 420 ps (`ctrl_clk`) | not measured: no clock tree yet | |
-| core skew | at most 80 ps | not measured: no clock tree yet | |
-| setup and hold, SS and FF | no negative slack, both modes | not measured: no routed layout yet | |
+| insertion delay at SS | at most 350 ps (`clk`), 420 ps (`ctrl_clk`) | `clk` 366 ps mean, 410 ps latest register (missed); `ctrl_clk` 340 ps | cts-3 |
+| core skew at SS | at most 80 ps | 98 ps spread of `clk` arrivals over the registers (missed) | cts-3 |
+| setup and hold, SS and FF | no negative slack, both modes | after the tree +14.6 ps setup, +4.2 ps hold at FF; on global-route estimates -38.5 ps setup and -37.1 ps hold, not yet repaired | cts-3, grt-1 |
+| routing congestion | routable on M1 to M7 | no global-route overflow, 41% on M2 | grt-1 |
 | static IR drop | at most 3% on each rail | not measured: no routed layout yet | |
 
 ## What is closed and what is open
@@ -50,8 +53,9 @@ Closed at this commit:
 - The early sign-off check of the constraints and taps on the placed database.
 
 Open:
-- Clock tree synthesis, routing, fill, GDS, the hand-off views and the full
-  `signoff run` in both modes. `signoff/pending` lists every check that needs
+- Timing repair after global routing, detailed routing, fill, GDS, the
+  hand-off views and the full `signoff run` in both modes. The first clock
+  tree misses the insertion and skew targets of `clk` (`runs/cts_first.rst`). `signoff/pending` lists every check that needs
   the final netlist or a routed layout; none of them has been run yet.
 - The project's own script for insertion delay and skew. The scan shift
   simulation (`scripts/scan_sim.sh`) runs on the placed netlist; it has not
@@ -84,7 +88,8 @@ the four-state reset check `scripts/reset_sim.sh`, the flow through placement,
 `signoff run --early` on the placed database, `scripts/check_floorplan.tcl`
 and the scan shift simulation through all 16 chains, `scripts/scan_sim.sh`.
 It takes about 40 minutes, most of it in global placement. Other targets: `make synth`, `make floorplan`,
-`make place`. Results go to `build/`, which is never committed.
+`make place`, and the first versions of `make cts`, `make grt` and
+`make route`. Results go to `build/`, which is never committed.
 
 `python3 model/gen_cases.py` writes the test cases, `python3
 model/test_model.py` checks the model, and `python3 model/seams.py` measures
