@@ -16,9 +16,10 @@ run are still to come.
 
 ## Targets and results
 
-The layout figures come from commit 64bdd35 ("place-2" and "synth-2" are
-rows of the run table in `runs/index.rst`), and the bench, coverage and
-mutant figures from the commits their rows name. The RTL has not changed
+The placement figures come from commit 64bdd35 and the clock-tree and
+global-route figures from commit d024af2 ("place-2", "cts-3" and the others
+are rows of the run table in `runs/index.rst`). The bench, coverage and
+mutant figures come from the commits their rows name. The RTL has not changed
 since commit 8205d0f.
 
 | target | specification | measured | run |
