@@ -130,7 +130,7 @@ Detailed routing
 ----------------
 
 ``flow/route.tcl`` was started from the global-route database on eight
-threads and had not finished when this record was written. Pin access took
+threads. Pin access took
 6 minutes, and the first pass 17 minutes at 12.9 GB, leaving 16,572
 violations, most of them on M1 to M3::
 
@@ -139,4 +139,6 @@ violations, most of them on M1 to M3::
    Total wire length = 443117 um.
    Total number of vias = 894018.
 
-Whether the later passes clear them is not known yet.
+The second pass had just begun when the run was stopped, 28 minutes in, to
+free the machine at the end of the session. Whether the later passes clear
+the violations is not known, and no routed database exists.
