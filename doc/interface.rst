@@ -66,7 +66,7 @@ frame is at least 128 pixels wide. ``s_axis_tready`` is registered, and a
 ============================================== ======================================================
 case                                           ``s_axis_tready``
 ============================================== ======================================================
-output stalled (``m_axis_tready`` low)         low once the input buffer is full
+output stalled (beat waiting, ``tready`` low)  low once the input buffer is full
 ``W < 128``                                    low for ``128 - W`` cycles after each line
 a new frame arrives during a blank row         low until that row ends, at most ``P - 1`` cycles
 a new frame has another ``W`` than the frame   low until the old frame has left the pipeline,
@@ -109,7 +109,10 @@ The output carries ``W - 16`` pixels a line and ``H`` lines a frame, with
 ``tuser`` on the first pixel and ``tlast`` on the last pixel of each line.
 ``m_axis_tready`` is registered at the port, and a 2-entry skid buffer takes
 the pixel in flight when it falls, so ``m_axis_tvalid`` never depends on
-``m_axis_tready`` in the same cycle. Output line ``y`` leaves during input line
+``m_axis_tready`` in the same cycle. The block stalls only while a pixel waits
+at the output, so a receiver may hold ``tready`` low until it sees ``tvalid``.
+Until the first pixel of a frame reaches the output, the input is taken with
+``m_axis_tready`` low. Output line ``y`` leaves during input line
 ``y + 17`` (or the blank row in its place). ``FRAME_DONE`` is set when the
 last pixel of a frame is accepted.
 

@@ -503,9 +503,14 @@ port logic stays off the reset tree's load.
 Stall and broadcast
 -------------------
 
-``m_axis_tready`` is registered at the east edge (``ready_q``). In the next
-cycle ``ready_q`` freezes every pipeline register and every SRAM chip enable,
-and the 2-entry output skid buffer takes what is in flight. The pipeline
+``ready_q`` is registered at the east edge from ``m_axis_tready | ~m_axis_tvalid``.
+While the output buffer is empty the pipeline therefore runs whatever the
+receiver does, because an AXI4-Stream receiver may hold ``tready`` low until it
+sees ``tvalid``. Once a beat waits and is refused, ``ready_q`` falls in the next
+cycle, freezes every pipeline register and every SRAM chip enable, and the
+2-entry output skid buffer takes the beat in flight. The buffer can hold no
+more than two beats: a push into an empty buffer is followed by at most one
+more push before ``ready_q`` reflects the waiting beat. The pipeline
 advances on ``advance = ready_q & source_valid``, where ``source_valid`` is the
 registered "the input buffer holds a pixel, or a blank column or row is
 running". Pipeline registers take ``advance`` through ``dnr_clock_gate``

@@ -25,7 +25,13 @@ module dnr_stream_out (
   output logic        empty
 );
 
+  logic        head_valid_q;
+  logic        tail_valid_q;
+
   // READY COPIES
+  // An empty buffer lets the pipeline run whatever m_axis_tready is, because a receiver may wait
+  // for tvalid before it raises tready. Once a beat waits, two entries still cover the beat
+  // pushed while ready_q catches up.
   (* keep *) logic ready_front_copy_q;
   (* keep *) logic ready_coarse_copy_q;
   (* keep *) logic ready_fine_copy_q;
@@ -38,10 +44,10 @@ module dnr_stream_out (
       ready_fine_copy_q <= 1'b0;
       ready_output_copy_q <= 1'b0;
     end else begin
-      ready_front_copy_q <= m_axis_tready;
-      ready_coarse_copy_q <= m_axis_tready;
-      ready_fine_copy_q <= m_axis_tready;
-      ready_output_copy_q <= m_axis_tready;
+      ready_front_copy_q <= m_axis_tready | ~head_valid_q;
+      ready_coarse_copy_q <= m_axis_tready | ~head_valid_q;
+      ready_fine_copy_q <= m_axis_tready | ~head_valid_q;
+      ready_output_copy_q <= m_axis_tready | ~head_valid_q;
     end
   end
 
@@ -55,8 +61,6 @@ module dnr_stream_out (
   // m_axis_tready fell, before ready_q stops the pipeline.
   logic        push;
   logic        pop;
-  logic        head_valid_q;
-  logic        tail_valid_q;
   logic [12:0] head_q;   // {frame last, last, user, data}
   logic [12:0] tail_q;
   logic [12:0] beat;
