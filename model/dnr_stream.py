@@ -19,6 +19,21 @@ class Beat:
     last: int = 0
 
 
+# The upstream holds s_axis_tvalid low for this many cycles.
+@dataclass(frozen=True)
+class Idle:
+    cycles: int
+
+
+# rst_n is held low for this many cycles while the upstream goes on.
+@dataclass(frozen=True)
+class CoreReset:
+    cycles: int
+
+
+MAX_EVENT_CYCLES = 0xFFF
+
+
 def captured_geometry(width, height):
     return min(max(width, MIN_SIDE), MAX_WIDTH), max(height, MIN_SIDE)
 
@@ -54,7 +69,21 @@ class InputFrames:
         self.completed.append(self.frame)
         self.frame = None
 
+    # A core reset drops the open frame and clears STATUS. Frames completed before it could still be in the
+    # pipeline, and only the timing of a run says whether they left, so a reset after one is refused.
+    def core_reset(self):
+        if self.completed:
+            raise ValueError("core reset after a completed frame")
+        self.frame = None
+        self.discarding = False
+        self.status = 0
+
     def push(self, beat):
+        if isinstance(beat, Idle):
+            return
+        if isinstance(beat, CoreReset):
+            self.core_reset()
+            return
         if beat.user:
             if self.frame is not None:
                 self.status |= EARLY_SOF
@@ -103,6 +132,10 @@ def output_beats(frames_out):
 
 
 def encode_beat(beat):
+    if isinstance(beat, (Idle, CoreReset)):
+        if not 0 < beat.cycles <= MAX_EVENT_CYCLES:
+            raise ValueError("%r lasts 1 to %d cycles" % (beat, MAX_EVENT_CYCLES))
+        return (0x4000 if isinstance(beat, Idle) else 0x2000) | beat.cycles
     return (beat.user << 11) | (beat.last << 10) | (beat.data & 0x3FF)
 
 

@@ -176,6 +176,37 @@ def error_beats(frames):
     return beats
 
 
+# STIMULUS WITH GAPS, STRAY PIXELS AND A CORE RESET
+
+def gap_beats(frames, gaps):
+    beats = stream.frame_beats(frames[0])
+    for image, cycles in zip(frames[1:], gaps):
+        if cycles:
+            beats.append(stream.Idle(cycles))
+        beats.extend(stream.frame_beats(image))
+    return beats
+
+
+def stray_beats(frames, reset_row, reset_cycles):
+    first, second, third = frames
+    beats = stream.frame_beats(first)
+    width = first.shape[1]
+
+    # core reset at the start of a row, then the rest of the frame without tuser
+    cut = reset_row * width
+    beats.insert(cut, stream.CoreReset(reset_cycles))
+    if beats[cut + 1].user:
+        raise ValueError("the beat after a core reset must not start a frame")
+
+    # a frame with one row too many
+    extra = (np.arange(width) * 7 + 100) % 1024
+    beats.extend(stream.frame_beats(second))
+    beats.extend(stream.Beat(int(value), 0, int(x == width - 1)) for x, value in enumerate(extra))
+
+    beats.extend(stream.frame_beats(third))
+    return beats
+
+
 # CASES
 
 def scene_frames(geometry, seeds, maker=smooth_scene):
@@ -206,6 +237,54 @@ def errors_case():
     return dict(cfg=DEFAULT_CONFIG, geometry=geometry, beats=beats, notes=notes, irq_enable=IRQ_ALL)
 
 
+# Idle gaps of 0 to 17 row periods, then two that end inside a row.
+GAP_ROWS = list(range(18))
+GAP_EXTRA = [(2, 37), (5, 90)]
+
+
+def gaps_case():
+    width, height = 128, 24
+    gaps = [rows * width for rows in GAP_ROWS] + [rows * width + cycles for rows, cycles in GAP_EXTRA]
+    geometry = [(width, height)] * (len(gaps) + 1)
+    seeds = [801 + k for k in range(len(geometry))]
+    frames = scene_frames(geometry, seeds)
+    beats = gap_beats(frames, gaps)
+    notes = ["frame %d: W %d, H %d, seed %d, no errors" % (k, width, height, seed) for k, seed in enumerate(seeds)]
+    notes += ["input idle for %d cycles (%d rows and %d cycles) before frame %d" % (cycles, cycles // width,
+                                                                                     cycles % width, k + 1)
+              for k, cycles in enumerate(gaps)]
+    return dict(cfg=DEFAULT_CONFIG, geometry=geometry, beats=beats, notes=notes, irq_enable=None)
+
+
+def strays_case():
+    width, height = 128, 24
+    geometry = [(width, height)] * 3
+    seeds = [901, 902, 903]
+    frames = scene_frames(geometry, seeds)
+    beats = stray_beats(frames, reset_row=10, reset_cycles=3)
+    notes = [
+        "frame 0: W 128, H 24, seed 901, core reset of 3 cycles before row 10, rows 10 to 23 follow without tuser",
+        "frame 1: W 128, H 24, seed 902, then a 25th row without tuser",
+        "frame 2: W 128, H 24, seed 903, no errors",
+        "output: frames 1 and 2 only",
+    ]
+    return dict(cfg=DEFAULT_CONFIG, geometry=geometry, beats=beats, notes=notes, irq_enable=None)
+
+
+# Narrow widths and widths around 128, back to back. Frame 0 is written as W 16 and taken as 24.
+NARROW_WIDTHS = [16, 24, 32, 32, 36, 40, 40, 28, 124, 128, 128, 132, 24]
+
+
+def narrow_case():
+    geometry = [(width, 24) for width in NARROW_WIDTHS]
+    seeds = [1001 + k for k in range(len(geometry))]
+    frames = scene_frames([stream.captured_geometry(*size) for size in geometry], seeds)
+    beats = [beat for image in frames for beat in stream.frame_beats(image)]
+    notes = ["frame %d: W %d (written %d), H 24, seed %d, no errors" % (k, image.shape[1], written, seed)
+             for k, (image, (written, _), seed) in enumerate(zip(frames, geometry, seeds))]
+    return dict(cfg=DEFAULT_CONFIG, geometry=geometry, beats=beats, notes=notes, irq_enable=None)
+
+
 # Heavy noise and a short coarse shift give the coarse filter's weight units large distances and indices across the table.
 NOISY_CONFIG = model.Config(levels=(
     model.LevelSettings(a=6, b=24, s=8, table=decay_table(6)),
@@ -229,6 +308,9 @@ def all_cases():
         "errors": errors_case(),
         "saturate": plain_case([(128, 24)], [601], cfg=SATURATE_CONFIG, maker=extreme_scene,
                                irq_enable=IRQ_ALL, note="extremes 0 and 1023, T[0] = 0, G2 table all zero"),
+        "gaps": gaps_case(),
+        "strays": strays_case(),
+        "narrow": narrow_case(),
     }
 
 
