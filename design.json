@@ -66,14 +66,14 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=widths",
-      "+test=small",
+      "+test=widths,gaps",
+      "+test=small,saturate,narrow",
       "+test=tall",
-      "+test=errors",
+      "+test=errors,strays",
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=registers",
-      "+test=saturate",
+      "+test=patterns,waiting",
       "+test=concurrent"
     ]
   },

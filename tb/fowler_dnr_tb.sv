@@ -8,6 +8,7 @@ module fowler_dnr_tb;
   localparam int MAX_WRITES = 512;
   localparam int MAX_ROWS = 1 << 15;
   localparam int PROGRESS_LIMIT = 20000;      // clk cycles without any handshake
+  localparam int STREAM_LIMIT = 4096;         // clk cycles without a stream handshake while beats are owed
   localparam int CYCLE_LIMIT = 4000000;
   localparam int AXI_LIMIT = 200;             // ctrl_clk cycles for one channel to answer
   localparam int OUTPUT_ROW_LAG = 17;         // output line y leaves during input line y + 17
@@ -42,6 +43,12 @@ module fowler_dnr_tb;
   localparam int OUTPUT_READY = 0;
   localparam int OUTPUT_RANDOM = 1;
   localparam int OUTPUT_LOW = 2;
+  localparam int OUTPUT_WAIT = 3;             // tready only some cycles after tvalid is seen
+  localparam int OUTPUT_PATTERN = 4;          // fixed tready pattern, or one-cycle drops swept over the row
+
+  // INPUT FILE EVENTS
+  localparam logic [3:0] EVENT_RESET = 4'h2;  // rst_n low for the cycles in bits 11:0
+  localparam logic [3:0] EVENT_IDLE = 4'h4;   // s_axis_tvalid low for the cycles in bits 11:0
 
   // DEVICE UNDER TEST
   logic        clk;
@@ -190,6 +197,12 @@ module fowler_dnr_tb;
         fail($sformatf("watchdog: no handshake on any port for %0d cycles", PROGRESS_LIMIT));
       if (cycle > CYCLE_LIMIT)
         fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
+      if (!stream_on || !rst_n || output_mode == OUTPUT_LOW || idle_left > 0 ||
+          (input_next >= input_count && output_next >= output_count))
+        last_stream_progress = cycle;
+      if (cycle - last_stream_progress > STREAM_LIMIT)
+        fail($sformatf("watchdog: no stream handshake for %0d cycles, at input beat %0d of %0d and output beat %0d of %0d",
+                       STREAM_LIMIT, input_next, input_count, output_next, output_count));
       clk = 1'b1;
       ctrl_clk = ~ctrl_clk;
       cycle = cycle + 1;
@@ -278,9 +291,10 @@ module fowler_dnr_tb;
     // beats up to the end marker
     input_count = 0;
     while (input_count < MAX_BEATS && input_beats[input_count] != 16'h8000) begin
-      if (input_beats[input_count][15:12] != 4'h0)
-        fail($sformatf("%sinput.hex line %0d: %h is neither a beat nor the end marker", folder, input_count + 1,
-                       input_beats[input_count]));
+      if (!(input_beats[input_count][15:12] inside {4'h0, EVENT_RESET, EVENT_IDLE}) ||
+          (input_beats[input_count][15:12] != 4'h0 && input_beats[input_count][11:0] == 12'h0))
+        fail($sformatf("%sinput.hex line %0d: %h is neither a beat, an event nor the end marker", folder,
+                       input_count + 1, input_beats[input_count]));
       input_count++;
     end
     output_count = 0;
@@ -385,6 +399,35 @@ module fowler_dnr_tb;
   logic [PHASES-1:0] gap_phases = '0;
   int stall_count = 0;
   int gap_count = 0;
+  int last_stream_progress = 0;
+  int idle_left = 0;             // cycles left of an idle event
+  int reset_left = 0;            // cycles left of a reset event
+  int idle_since_accept = 0;     // cycles the testbench held s_axis_tvalid low by an idle event since the last beat
+  bit reset_since_accept = 0;
+  int reset_low_edge = -1;       // last edge that sampled rst_n low
+  bit in_frame = 0;              // the last beat accepted belongs to a frame that is not yet complete
+  int frames_lost = 0;           // frames cut by a reset event, which make no output
+  bit stray_rule = 0;            // a pixel between frames waits at most one row
+  int strays_accepted = 0;
+  int stray_wait = 0;            // longest wait of a pixel between frames
+
+  // receiver that waits for tvalid
+  int wait_seen = 0;
+  int wait_needed = 1;
+  int wait_burst_left = 0;
+  bit wait_first_beat = 0;
+  int waited_frame_starts = 0;
+  int waited_line_starts = 0;
+  int waited_empty = 0;          // cycles with tready and tvalid both low and output owed
+  bit previous_output_last = 1;
+
+  // fixed patterns
+  string output_pattern = "1";
+  int pattern_position = 0;
+  bit sweep = 0;
+  int sweep_target = 0;
+  int sweep_stride = 37;
+  logic [255:0] sweep_hits = '0;
 
   // pattern generators
   int output_segment = 0;
@@ -463,6 +506,73 @@ module fowler_dnr_tb;
     return present;
   endfunction
 
+  // Next tready of a receiver that raises tready only some cycles after it sees tvalid, and drops it after a
+  // burst of beats, after the last beat of a line, or when tvalid falls.
+  function automatic bit waiting_output_ready();
+    if (m_axis_tready) begin
+      if (output_fire && wait_first_beat) begin
+        if (last_m_payload[17])
+          waited_frame_starts++;
+        else if (previous_output_last)
+          waited_line_starts++;
+      end
+      if (output_fire) begin
+        wait_first_beat = 0;
+        previous_output_last = last_m_payload[16];
+      end
+      if (output_fire && wait_burst_left > 1 && !last_m_payload[16]) begin
+        wait_burst_left--;
+        return 1;
+      end
+      wait_seen = 0;
+      wait_needed = random_range(1, 6);
+      return 0;
+    end
+    if (m_axis_tvalid)
+      wait_seen++;
+    else if (output_next < output_count)
+      waited_empty++;
+    if (wait_seen > wait_needed) begin
+      wait_burst_left = random_range(1, 12);
+      wait_first_beat = 1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Next tready from the fixed pattern, or with sweep set a one-cycle drop at every sweep_stride-th input column.
+  function automatic bit pattern_output_ready();
+    bit ready;
+    if (sweep) begin
+      ready = !(stream_on && input_next < input_count && in_frame && present_column == sweep_target);
+      if (!ready) begin
+        sweep_hits[present_column] = 1'b1;
+        sweep_target = (sweep_target + sweep_stride) % frame_width[input_frame];
+      end
+      return ready;
+    end
+    ready = output_pattern[pattern_position] == "1";
+    pattern_position = (pattern_position + 1) % output_pattern.len();
+    return ready;
+  endfunction
+
+  // Events ahead of the next beat: a reset starts at once and the beats go on, an idle holds them back.
+  function automatic void take_events();
+    while (stream_on && idle_left == 0 && input_next < input_count && input_beats[input_next][15:12] != 4'h0) begin
+      if (input_beats[input_next][15:12] == EVENT_IDLE) begin
+        idle_left = int'(input_beats[input_next][11:0]);
+      end else begin
+        reset_left = int'(input_beats[input_next][11:0]);
+        rst_n = 0;
+        reset_since_accept = 1;
+        if (in_frame)
+          frames_lost++;
+        in_frame = 0;
+      end
+      input_next++;
+    end
+  endfunction
+
   // STREAM ENGINE
   function automatic void stream_early();
     early_s_ready = s_axis_tready;
@@ -471,6 +581,7 @@ module fowler_dnr_tb;
 
   function automatic void stream_drive();
     bit free;
+    bit hold;
     bit ready;
     logic [15:0] beat;
     logic [31:0] noise;
@@ -479,9 +590,21 @@ module fowler_dnr_tb;
     free = restart_request || !s_axis_tvalid || input_fire;
     restart_request = 0;
     input_fire = 0;
+    if (reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0)
+        rst_n = 1;
+    end
     if (free) begin
       noise = junk();
-      if (stream_on && input_next < input_count && (input_mode == INPUT_STEADY || random_input_present())) begin
+      take_events();
+      hold = idle_left > 0;
+      if (hold) begin
+        idle_left--;
+        idle_since_accept++;
+      end
+      if (!hold && stream_on && input_next < input_count &&
+          (input_mode == INPUT_STEADY || random_input_present())) begin
         beat = input_beats[input_next];
         s_axis_tvalid = 1;
         s_axis_tdata = {noise[5:0], beat[9:0]};
@@ -505,6 +628,8 @@ module fowler_dnr_tb;
     case (output_mode)
       OUTPUT_RANDOM: ready = random_output_ready();
       OUTPUT_LOW: ready = 0;
+      OUTPUT_WAIT: ready = waiting_output_ready();
+      OUTPUT_PATTERN: ready = pattern_output_ready();
       default: ready = 1;
     endcase
     if (output_previous_ready && !ready) begin
@@ -547,6 +672,9 @@ module fowler_dnr_tb;
       output_frame++;
       output_line = 0;
       output_pixel = 0;
+      if (output_frame + frames_lost >= frames_started)
+        fail($sformatf("output frame %0d began at cycle %0d, before the first pixel of its input frame", output_frame,
+                       edge_number));
     end
     data_checked = output_frame >= compare_from_frame;
     if (expected[11:10] != got[11:10] || (data_checked && expected[9:0] != got[9:0])) begin
@@ -588,17 +716,21 @@ module fowler_dnr_tb;
     // tready rules of an unstalled, steady stream. The low stretch after a line may start up to two beats late,
     // since tready is registered and the buffer behind it takes the beats in flight, so the gaps before the first
     // three beats after a line are judged together: one stretch of the blank columns, or at a change of width any
-    // stretches up to the drain limit.
+    // stretches up to the drain limit. A frame that comes after an idle event may meet a blank row and wait for
+    // the rest of it. Cycles that the testbench itself held back do not count.
+    gap = edge_number - previous_input_edge - 1 - idle_since_accept;
     if (timing_rules && previous_input_edge >= 0 && input_frame >= 0) begin
-      gap = edge_number - previous_input_edge - 1;
       if (previous_input_last) begin
+        bit width_change;
         old_width = frame_width[input_frame];
         padding = MIN_PERIOD - old_width > 0 ? MIN_PERIOD - old_width : 0;
         window_beats = 0;
         window_gap = 0;
         window_stretches = 0;
-        window_exact = !(beat[11] && frames_started < frame_count && frame_width[frames_started] != old_width);
-        window_limit = window_exact ? padding : padding + DRAIN_ROWS * row_period(old_width);
+        width_change = beat[11] && frames_started < frame_count && frame_width[frames_started] != old_width;
+        window_exact = !width_change && idle_since_accept == 0;
+        window_limit = width_change ? padding + DRAIN_ROWS * row_period(old_width) :
+                       window_exact ? padding : padding + row_period(old_width) - 1;
       end
       if (window_beats <= BUFFER_DEPTH) begin
         window_gap += gap;
@@ -608,14 +740,27 @@ module fowler_dnr_tb;
           fail($sformatf("s_axis_tready low for %0d cycles in %0d stretches after line %0d of frame %0d, expected one of %0d",
                          window_gap, window_stretches, window_row, window_frame, window_limit));
         if (window_beats == BUFFER_DEPTH && !window_exact && window_gap > window_limit)
-          fail($sformatf("s_axis_tready low for %0d cycles at a change of width after frame %0d, more than %0d rows",
-                         window_gap, window_frame, DRAIN_ROWS));
+          fail($sformatf("s_axis_tready low for %0d cycles after line %0d of frame %0d, more than %0d%s", window_gap,
+                         window_row, window_frame, window_limit,
+                         idle_since_accept == 0 ? " (a change of width)" : " (a new frame after an idle input)"));
         window_beats++;
       end else if (gap != 0) begin
         fail($sformatf("s_axis_tready low for %0d cycles inside line %0d of frame %0d, before column %0d", gap,
                        input_row, input_frame, input_column + 1));
       end
     end
+    // Pixels between frames are taken, at worst after the blank row that is running when they arrive.
+    if (!beat[11] && !in_frame) begin
+      strays_accepted++;
+      if (previous_input_edge > reset_low_edge && !reset_since_accept && input_frame >= 0) begin
+        if (gap > stray_wait)
+          stray_wait = gap;
+        if (stray_rule && gap > row_period(frame_width[input_frame]) - 1)
+          fail($sformatf("input beat %0d, a pixel between frames, waited %0d cycles for s_axis_tready, more than a row",
+                         input_next, gap));
+      end
+    end
+
     // position of the beat
     if (beat[11]) begin
       if (frames_started > 0 && frames_started < frame_count && frames_programmed < frames_started)
@@ -638,6 +783,10 @@ module fowler_dnr_tb;
       rows_started++;
     end
     present_column = beat[10] ? 0 : input_column + 1;
+    if (beat[11])
+      in_frame = 1;
+    if (beat[10] && input_frame >= 0 && input_row >= frame_height[input_frame] - 1)
+      in_frame = 0;
     if (beat[10]) begin
       window_row = input_row;
       window_frame = input_frame;
@@ -647,7 +796,8 @@ module fowler_dnr_tb;
     if (stalled_edges >= 2)
       stall_accepts++;
     if (fill_rule && stall_accepts > BUFFER_DEPTH)
-      fail($sformatf("input beat %0d is the %0dth accepted in one stall of m_axis_tready", input_next, stall_accepts));
+      fail($sformatf("input beat %0d is the %0dth accepted while an output beat waits for m_axis_tready", input_next,
+                     stall_accepts));
 
     inputs_accepted++;
     if (first_input_edge < 0)
@@ -655,11 +805,14 @@ module fowler_dnr_tb;
     last_input_edge = edge_number;
     previous_input_edge = edge_number;
     previous_input_last = beat[10];
+    idle_since_accept = 0;
+    reset_since_accept = 0;
     input_next++;
   endfunction
 
   function automatic void stream_sample();
     int edge_number;
+    bit stalled;
     edge_number = cycle + 1;
     if (!core_armed && !core_reset_history[0])
       core_armed = 1;
@@ -697,20 +850,26 @@ module fowler_dnr_tb;
       end
     end
 
-    stalled_edges = m_axis_tready ? 0 : stalled_edges + 1;
-    if (m_axis_tready)
+    // A stall is a beat waiting at the output with m_axis_tready low.
+    stalled = core_armed && m_axis_tvalid === 1'b1 && !m_axis_tready;
+    stalled_edges = stalled ? stalled_edges + 1 : 0;
+    if (!stalled)
       stall_accepts = 0;
     input_fire = core_armed && s_axis_tvalid && s_axis_tready;
     output_fire = core_armed && m_axis_tvalid && m_axis_tready;
     if (output_fire) begin
       check_output_beat(edge_number);
       last_progress = cycle;
+      last_stream_progress = cycle;
     end
     if (input_fire) begin
       if (input_next < input_count)
         account_input_beat(edge_number);
       last_progress = cycle;
+      last_stream_progress = cycle;
     end
+    if (!rst_n)
+      reset_low_edge = edge_number;
 
     last_m_valid = m_axis_tvalid;
     last_m_ready = m_axis_tready;
@@ -741,6 +900,13 @@ module fowler_dnr_tb;
     frames_done = 0;
     rows_started = 0;
     window_beats = BUFFER_DEPTH + 1;
+    idle_left = 0;
+    idle_since_accept = 0;
+    reset_since_accept = 0;
+    in_frame = 0;
+    frames_lost = 0;
+    strays_accepted = 0;
+    stray_wait = 0;
   endfunction
 
   // AXI4-LITE MONITOR
@@ -1759,11 +1925,137 @@ module fowler_dnr_tb;
     finish_case();
   endtask
 
-  // MAIN
-  bit test_started = 0;
-  bit test_finished = 0;
+  // Back to a quiet stream between the phases of a run, from a clk drive point.
+  task automatic begin_phase();
+    clk_drive_point();
+    stream_on = 0;
+    input_mode = INPUT_STEADY;
+    output_mode = OUTPUT_READY;
+    timing_rules = 0;
+    fill_rule = 0;
+    stray_rule = 0;
+    compare_from_frame = 0;
+    clamp_sizes = 0;
+    sweep = 0;
+    stall_phases = '0;
+    single_stall_phases = '0;
+    gap_phases = '0;
+    stall_count = 0;
+    gap_count = 0;
+    output_segment_left = 0;
+    input_segment_left = 0;
+    restart_stream();
+  endtask
 
+  // A receiver that waits for tvalid, on a narrow case with blank columns and on one of 128 pixels.
+  task automatic test_waiting();
+    string names [2];
+    string choice;
+    choice = case_name;
+    names = '{"small", "saturate"};
+    foreach (names[n]) begin
+      begin_phase();
+      waited_frame_starts = 0;
+      waited_line_starts = 0;
+      waited_empty = 0;
+      load_case(choice == "" ? names[n] : choice);
+      program_case(0);
+      fill_rule = 1;
+      start_stream(INPUT_STEADY, OUTPUT_WAIT, 0);
+      finish_case();
+      $display("waiting receiver on %s: %0d frame starts and %0d line starts waited for, %0d cycles idle with both low",
+               case_name, waited_frame_starts, waited_line_starts, waited_empty);
+      if (waited_frame_starts < frame_count || waited_line_starts == 0 || waited_empty == 0)
+        fail($sformatf("the waiting receiver on %s did not wait at every frame start, a line start and an empty output",
+                       case_name));
+    end
+  endtask
+
+  // Fixed m_axis_tready patterns on a wide and a narrow case, then one-cycle drops at every column of the row.
+  task automatic test_patterns();
+    string cases [6];
+    string patterns [6];
+    string choice;
+    choice = case_name;
+    cases = '{"backpressure", "backpressure", "backpressure", "small", "small", "backpressure"};
+    patterns = '{"110", "1110", "10", "110", "10", ""};
+    foreach (patterns[n]) begin
+      begin_phase();
+      load_case(choice == "" ? cases[n] : choice);
+      program_case(0);
+      output_pattern = patterns[n];
+      pattern_position = 0;
+      sweep = patterns[n] == "";
+      sweep_target = 0;
+      sweep_hits = '0;
+      fill_rule = 1;
+      start_stream(INPUT_STEADY, OUTPUT_PATTERN, 0);
+      finish_case();
+      if (sweep) begin
+        for (int column = 0; column < frame_width[0]; column++)
+          if (!sweep_hits[column])
+            fail($sformatf("one-cycle drops missed column %0d of the row", column));
+        $display("patterns on %s: one-cycle drops at all %0d columns", case_name, frame_width[0]);
+      end else begin
+        $display("patterns on %s: m_axis_tready repeating %s", case_name, patterns[n]);
+      end
+    end
+  endtask
+
+  // Core reset in mid-frame with the rest of the frame sent after it, then a frame with one row too many.
+  task automatic test_strays();
+    load_case(case_name == "" ? "strays" : case_name);
+    program_case(0);
+    stray_rule = 1;
+    start_stream(INPUT_STEADY, OUTPUT_READY, 0);
+    finish_case();
+    $display("strays: %0d pixels between frames accepted, the longest after a wait of %0d cycles, %0d frames cut by a reset",
+             strays_accepted, stray_wait, frames_lost);
+    if (strays_accepted == 0 || frames_lost == 0)
+      fail("the strays case sent no pixel between frames or cut no frame");
+  endtask
+
+  // Narrow widths back to back: unstalled with the tready and latency rules, then with random stalls.
+  task automatic test_narrow();
+    string name;
+    name = case_name == "" ? "narrow" : case_name;
+    load_case(name);
+    program_case(0);
+    start_stream(INPUT_STEADY, OUTPUT_READY, 1);
+    finish_case();
+
+    begin_phase();
+    load_case(name);
+    program_case(1);
+    fill_rule = 1;
+    start_stream(INPUT_RANDOM, OUTPUT_RANDOM, 0);
+    finish_case();
+    $display("narrow with random stalls: %0d stalls, %0d input gaps", stall_count, gap_count);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_ctrl": test_reset_ctrl();
+      "registers": test_registers();
+      "concurrent": test_concurrent();
+      "waiting": test_waiting();
+      "patterns": test_patterns();
+      "strays": test_strays();
+      "narrow": test_narrow();
+      default: test_clean(case_name == "" ? name : case_name);   // small, tall, widths, saturate, gaps
+    endcase
+  endtask
+
+  // MAIN
+  // +test takes a list of tests separated by commas, run one after the other.
   initial begin : main
+    string case_choice;
+    string tests [$];
+    int from;
     rst_n = 0;
     ctrl_rst_n = 0;
     scan_en = 0;
@@ -1791,86 +2083,34 @@ module fowler_dnr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = "";
+    if (!$value$plusargs("case=%s", case_choice))
+      case_choice = "";
     stimulus_state = next_state(32'h9e3779b9 ^ seed);
     $display("test %s, seed %0d", test_name, seed);
 
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
     power_on_reset();
-    test_started = 1;
-    wait (test_finished);
+    foreach (tests[t]) begin
+      if (t > 0)
+        begin_phase();
+      case_name = case_choice;
+      $display("phase %s", tests[t]);
+      run_test(tests[t]);
+      if (failed)
+        break;
+    end
     clk_wait(16);
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
     end
     $finish;
-  end
-
-  initial begin : run_workload
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1;
-    end
-  end
-
-  initial begin : run_backpressure
-    wait (test_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      test_finished = 1;
-    end
-  end
-
-  initial begin : run_errors
-    wait (test_started);
-    if (test_name == "errors") begin
-      test_errors();
-      test_finished = 1;
-    end
-  end
-
-  initial begin : run_reset_core
-    wait (test_started);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      test_finished = 1;
-    end
-  end
-
-  initial begin : run_reset_ctrl
-    wait (test_started);
-    if (test_name == "reset_ctrl") begin
-      test_reset_ctrl();
-      test_finished = 1;
-    end
-  end
-
-  initial begin : run_registers
-    wait (test_started);
-    if (test_name == "registers") begin
-      test_registers();
-      test_finished = 1;
-    end
-  end
-
-  initial begin : run_concurrent
-    wait (test_started);
-    if (test_name == "concurrent") begin
-      test_concurrent();
-      test_finished = 1;
-    end
-  end
-
-  // Any other test name is a case run unstalled: small, tall, widths, saturate.
-  initial begin : run_case
-    wait (test_started);
-    if (!(test_name inside {"workload", "backpressure", "errors", "reset_core", "reset_ctrl", "registers",
-                            "concurrent"})) begin
-      test_clean(case_name == "" ? test_name : case_name);
-      test_finished = 1;
-    end
   end
 
 endmodule
