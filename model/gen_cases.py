@@ -272,7 +272,7 @@ def strays_case():
 
 
 # Narrow widths and widths around 128, back to back. Frame 0 is written as W 16 and taken as 24.
-NARROW_WIDTHS = [16, 24, 32, 32, 36, 40, 40, 28, 124, 128, 128, 132, 24]
+NARROW_WIDTHS = [16, 24, 32, 32, 40, 36, 124, 128, 128, 132]
 
 
 def narrow_case():

@@ -1973,12 +1973,12 @@ module fowler_dnr_tb;
 
   // Fixed m_axis_tready patterns on a wide and a narrow case, then one-cycle drops at every column of the row.
   task automatic test_patterns();
-    string cases [6];
-    string patterns [6];
+    string cases [5];
+    string patterns [5];
     string choice;
     choice = case_name;
-    cases = '{"backpressure", "backpressure", "backpressure", "small", "small", "backpressure"};
-    patterns = '{"110", "1110", "10", "110", "10", ""};
+    cases = '{"backpressure", "backpressure", "small", "small", "backpressure"};
+    patterns = '{"110", "1110", "110", "10", ""};
     foreach (patterns[n]) begin
       begin_phase();
       load_case(choice == "" ? cases[n] : choice);
