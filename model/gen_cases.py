@@ -237,9 +237,9 @@ def errors_case():
     return dict(cfg=DEFAULT_CONFIG, geometry=geometry, beats=beats, notes=notes, irq_enable=IRQ_ALL)
 
 
-# Idle gaps of 0 to 17 row periods, then two that end inside a row.
+# Idle gaps of 0 to 17 row periods, then some that end inside a row.
 GAP_ROWS = list(range(18))
-GAP_EXTRA = [(2, 37), (5, 90)]
+GAP_EXTRA = [(2, 37), (5, 90), (8, 1), (11, 64), (16, 100), (17, 127)]
 
 
 def gaps_case():

@@ -392,6 +392,10 @@ module fowler_dnr_tb;
   int window_stretches = 0;
   int window_limit = 0;
   bit window_exact = 1;
+  bit window_after_idle = 0;
+  int frames_after_idle = 0;
+  int frames_waited_after_idle = 0;
+  int longest_wait_after_idle = 0;
   int window_row = 0;
   int window_frame = 0;
   logic [PHASES-1:0] stall_phases = '0;
@@ -729,6 +733,7 @@ module fowler_dnr_tb;
         window_stretches = 0;
         width_change = beat[11] && frames_started < frame_count && frame_width[frames_started] != old_width;
         window_exact = !width_change && idle_since_accept == 0;
+        window_after_idle = !width_change && idle_since_accept != 0;
         window_limit = width_change ? padding + DRAIN_ROWS * row_period(old_width) :
                        window_exact ? padding : padding + row_period(old_width) - 1;
       end
@@ -739,6 +744,13 @@ module fowler_dnr_tb;
         if (window_beats == BUFFER_DEPTH && window_exact && (window_gap != window_limit || window_stretches > 1))
           fail($sformatf("s_axis_tready low for %0d cycles in %0d stretches after line %0d of frame %0d, expected one of %0d",
                          window_gap, window_stretches, window_row, window_frame, window_limit));
+        if (window_beats == BUFFER_DEPTH && window_after_idle) begin
+          frames_after_idle++;
+          if (window_gap > 0)
+            frames_waited_after_idle++;
+          if (window_gap > longest_wait_after_idle)
+            longest_wait_after_idle = window_gap;
+        end
         if (window_beats == BUFFER_DEPTH && !window_exact && window_gap > window_limit)
           fail($sformatf("s_axis_tready low for %0d cycles after line %0d of frame %0d, more than %0d%s", window_gap,
                          window_row, window_frame, window_limit,
@@ -1299,9 +1311,15 @@ module fowler_dnr_tb;
   task automatic test_clean(input string name);
     load_case(name);
     program_case(0);
+    frames_after_idle = 0;
+    frames_waited_after_idle = 0;
+    longest_wait_after_idle = 0;
     start_stream(INPUT_STEADY, OUTPUT_READY, 1);
     expect_busy(input_count / 3);
     finish_case();
+    if (frames_after_idle > 0)
+      $display("%0d frames after an idle input, %0d of them held, the longest for %0d cycles", frames_after_idle,
+               frames_waited_after_idle, longest_wait_after_idle);
   endtask
 
   task automatic test_workload();
