@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it and recomputing its budgets. Each finding below has the case
 that fails, its severity, the fix, and the test or run that covers it. R12 came
-from the same kind of review of a later change to the pipeline.
+from the same kind of review of a later change to the pipeline, and R13 to
+R17 from a second reading of the plan. Each of those was tested on the design
+as it then stood (commit b922f1e).
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +108,51 @@ from the same kind of review of a later change to the pipeline.
        low pad narrow rows. Stripes of 128 pixels and more run at one pixel a
        cycle.
      - Bench runs ``small`` and ``tall`` (W = 24, 28), bit-exact.
+   * - R13
+     - A receiver that holds ``m_axis_tready`` low until it sees
+       ``m_axis_tvalid``. With ``ready_q`` loaded from ``tready`` alone, the
+       empty output buffer never fills and both streams wait for ever.
+     - high
+     - ``ready_q`` loads ``m_axis_tready | ~m_axis_tvalid``, so the pipeline
+       runs while no beat waits. Two buffer entries still cover the beat in
+       flight (commit 7bc8f31).
+     - Bench run ``patterns,waiting`` (test ``waiting``): a hang on b922f1e,
+       bit-exact after the fix.
+   * - R14
+     - Two reads of one macro on successive advances, then a stall. A read
+       register that ignores the stall would load the second word over the
+       first before the pipeline takes it.
+     - medium
+     - None needed. Reads are issued only on an advance and consumed on the
+       next one, and the wrapper shows the macro's output in the cycle after
+       the read and its held copy after that.
+     - Bench run ``patterns,waiting`` (test ``patterns``): fixed ``tready``
+       patterns 1,1,0, 1,1,1,0 and 1,0, and single drops at every column;
+       passes on both RTLs.
+   * - R15
+     - Frames of one width with idle gaps of 1 to 17 rows between them, so
+       the level-1 and level-2 rows of the two frames fall in rows of
+       different parity.
+     - medium
+     - None needed. The level-1 words are read, modified and written back
+       field by field, with ring tags that count only frame rows, so rows of
+       the two frames never share a write.
+     - Bench run ``widths,gaps`` (test ``gaps``): 25 frames, gaps of 0 to 17
+       row periods and six that end inside a blank row; passes on both RTLs.
+   * - R16
+     - After a core reset in mid-frame the upstream goes on with the rest of
+       the frame without ``tuser``; a frame may also carry ``H + 1`` rows.
+     - medium
+     - The interface now states that the block is between frames after a
+       core reset, and that such pixels are taken within ``P - 1`` cycles and
+       discarded, with no ``STATUS`` bit. The design already behaved so.
+     - Bench run ``errors,strays`` (test ``strays``); passes on both RTLs.
+   * - R17
+     - W = 24: the ``L0`` ring of 14 rows is overwritten before the fine
+       filter reads it, if a row lasts 24 cycles.
+     - high
+     - Covered by R12: rows last at least 128 cycles. The specification now
+       derives each ring's margin between its last read and the write that
+       replaces it (``P - 1`` cycles for ``L0``).
+     - Bench run ``small,saturate,narrow`` (test ``narrow``): widths 24 to
+       40 and around 128, back to back, with and without stalls.

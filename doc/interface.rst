@@ -76,8 +76,12 @@ short line (error)                             low while blank columns complete 
 core reset                                     low from the cycle after ``rst_n`` is sampled low
 ============================================== ======================================================
 
-Between frames, a pixel without ``tuser`` is accepted and discarded. A pixel
-with ``tuser`` always starts a frame.
+Between frames, a pixel without ``tuser`` is accepted and discarded, with no
+``STATUS`` bit. It is taken at the next position that the input stage
+accepts, at most ``P - 1`` cycles after it arrives. After a core reset the
+block is between frames, so the rest of a frame cut by the reset is
+discarded, as is any row after a frame's ``H`` rows. A pixel with ``tuser``
+always starts a frame.
 
 Frame errors
 ------------
@@ -111,7 +115,8 @@ The output carries ``W - 16`` pixels a line and ``H`` lines a frame, with
 the pixel in flight when it falls, so ``m_axis_tvalid`` never depends on
 ``m_axis_tready`` in the same cycle. The block stalls only while a pixel waits
 at the output, so a receiver may hold ``tready`` low until it sees ``tvalid``.
-Until the first pixel of a frame reaches the output, the input is taken with
+Whenever the output buffer is empty (before a frame's first output line, and
+in the blank columns between lines), the input is taken with
 ``m_axis_tready`` low. Output line ``y`` leaves during input line
 ``y + 17`` (or the blank row in its place). ``FRAME_DONE`` is set when the
 last pixel of a frame is accepted.

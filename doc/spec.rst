@@ -317,6 +317,21 @@ the wrappers require. The schedules below give the input column ``c`` (modulo
 ``i`` a column. A row "with" a stream is a frame row of that stream's row lag
 that makes it, and all other rows skip the access.
 
+Every line buffer is reused by row slot, not by cycle count. A row of a ring
+is overwritten at a fixed row lag and column lag after its last read, so the
+margin between the two is a whole number of row periods plus the difference
+of their column lags, whatever ``W`` is. The tightest is the ``L0`` ring of 14
+rows. Row ``y`` is last read (as row ``r-1``) at row lag 17 in column
+``8w + 54`` of slot ``y + 18``, and row ``y + 14`` is written into its place
+at row lag 5 in column ``8w + 53`` of slot ``y + 19``, which is ``P - 1``
+cycles later (127 at ``W <= 128``). The other rings are read, modified and
+written back in one pass of the word (fine lines, ``G1`` line, level-1
+words), or are written more than one row period after the last read of the
+row they replace (``G2`` and ``G2'`` four slots, ``D`` two slots less 45
+columns). This margin is why a narrow stripe runs with 128-cycle rows: at
+``P = W = 24`` the ``L0'`` filter, 41 columns behind the ``L0`` write, would
+read a row that the input had already replaced.
+
 Fine lines
 ~~~~~~~~~~
 

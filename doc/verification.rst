@@ -27,7 +27,18 @@ case             frames                                                  purpose
 ``errors``       3 x 64 x 24 with a short line, a long line, stray        frame errors
                  pixels and an early ``tuser``
 ``saturate``     128 x 24 with extremes and zero tables                   saturation, zero weights
+``gaps``         25 x 128 x 24, the input idle for 0 to 17 row periods    gaps between frames
+                 between them, and six gaps that end inside a blank row
+``strays``       3 x 128 x 24, a core reset before row 10 of the first    pixels outside a frame
+                 frame with the rest of it sent without ``tuser``, and a
+                 25th row after the second
+``narrow``       W 24 (written as 16), 24, 32, 32, 40, 36, 124, 128,     narrow lines
+                 128, 132, 24 lines, back to back
 ================ ======================================================= ========================
+
+A line ``4nnn`` of ``input.hex`` holds ``s_axis_tvalid`` low for ``nnn``
+cycles (hex), and a line ``2nnn`` holds ``rst_n`` low for ``nnn`` cycles while
+the beats go on. The stream model drops the open frame at a core reset.
 
 Testbench runs
 --------------
@@ -36,27 +47,49 @@ Testbench runs
 the output beats bit for bit with the case, checks the AXI4-Stream rules at
 both ports, and ends on ``BENCH PASS`` or ``BENCH FAIL``.
 
-======================== ====================================================================
-run                      what it checks beyond the output data
-======================== ====================================================================
-``workload``             one pixel a cycle across frame boundaries (``FIGURE input_pixels``
-                         and ``input_cycles``)
-``backpressure`` (two    random ``m_axis_tready`` (single stalls, bursts, long stalls,
-seeds)                   toggling) and ``s_axis_tvalid`` gaps, in every phase of a column
-``widths``               the wait for a frame of another width
-``small``, ``tall``      the 128-cycle row period and the largest ``H``
-``errors``               the three frame errors, ``STATUS`` bits, W1C and ``irq``
-``reset_core``           core reset mid-frame, idle and during a stall; no handshake while in
-                         reset; ``s_axis_tready`` back in the cycle the specification gives
-``reset_ctrl``           control reset mid-transaction and mid-frame; the frame in flight
-                         finishes with its captured settings
-``registers``            every register, every ``wstrb`` pattern, tables, unmapped addresses
-``saturate``             saturation of every stage, zero weight sums
-``concurrent``           register traffic during frames, clamping of ``WIDTH`` and ``HEIGHT``
-======================== ====================================================================
+=========================== ====================================================================
+run                         what it checks beyond the output data
+=========================== ====================================================================
+``workload``                one pixel a cycle across frame boundaries (``FIGURE input_pixels``
+                            and ``input_cycles``)
+``backpressure`` (two       random ``m_axis_tready`` (single stalls, bursts, long stalls,
+seeds)                      toggling) and ``s_axis_tvalid`` gaps, in every phase of a column
+``widths,gaps``             the wait for a frame of another width; frames after idle gaps, where a
+                            frame that meets a blank row waits at most ``P - 1`` cycles and every
+                            output line leaves in its row
+``small,saturate,narrow``   the 128-cycle row period, saturation of every stage, zero weight sums,
+                            and widths 24 to 40 and around 128 back to back, first unstalled under
+                            the ``tready`` and latency rules, then with random stalls
+``tall``                    the largest ``H``
+``errors,strays``           the frame errors, ``STATUS``, W1C and ``irq``; after a core reset in
+                            mid-frame and after a frame of ``H + 1`` rows, pixels between frames
+                            are taken within a row period and make no output
+``reset_core``              core reset mid-frame, idle and during a stall; no handshake while in
+                            reset; ``s_axis_tready`` back in the cycle the specification gives
+``reset_ctrl``              control reset mid-transaction and mid-frame; the frame in flight
+                            finishes with its captured settings
+``registers``               every register, every ``wstrb`` pattern, tables, unmapped addresses
+``patterns,waiting``        ``m_axis_tready`` repeating 1,1,0 and 1,1,1,0 (256 wide) and 1,1,0 and
+                            1,0 (24 and 28 wide), one-cycle drops at every column of a 256-pixel
+                            row, and a receiver that raises ``tready`` 1 to 6 cycles after it sees
+                            ``tvalid`` and drops it after 1 to 12 beats, at each line end and when
+                            ``tvalid`` falls
+``concurrent``              register traffic during frames, clamping of ``WIDTH`` and ``HEIGHT``
+=========================== ====================================================================
 
-The runs take 30 s of processor time together
-(``signoff run signoff/fowler_dnr.toml --only bench`` at commit 553029a).
+While an output beat waits (``m_axis_tvalid`` high, ``m_axis_tready`` low),
+at most two input beats are taken. A run fails when no stream handshake
+happens for 4096 cycles while beats are owed, or no handshake on any port for
+20,000 cycles. The runs take 32 s of processor time together
+(``signoff run signoff/fowler_dnr.toml --only bench`` at commit 66c7e96). On
+the RTL of commit b922f1e the ``waiting`` test fails: no stream handshake for
+4096 cycles, at input beat 2 of 1936. The other new tests pass on both RTLs.
+
+Three checks of these runs have not yet been seen to fail on a bad input: no
+output frame before its input frame, the one-row limit on taking a pixel
+between frames, and the ``P - 1`` wait of a frame after an idle input. The
+input fill rule was seen to fail on a copy of the RTL whose front ready copy
+was forced to 1.
 
 Coverage and mutants
 --------------------
