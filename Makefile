@@ -26,7 +26,7 @@ LIBERTY_FLAVOURS := LVT SLVT
 LIBERTY_CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route ci-flow ci clean tools
+.PHONY: synth floorplan place cts grt route final signoff ci-flow ci clean tools
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -34,6 +34,7 @@ place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place.png
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 # LIBERTY
 # Unpacked copies of the kit's cell Liberty, read by Yosys and OpenROAD alike
@@ -68,7 +69,7 @@ $(FLOW_DIR)/scan.odb: flow/scan.tcl flow/load.tcl $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/place.odb: flow/place.tcl flow/scan.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl
 
-$(FLOW_DIR)/cts.odb: flow/cts.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.odb: flow/cts.tcl flow/clock_latency.tcl flow/clone_gates.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/place.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
 
 $(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/cts.odb
@@ -76,6 +77,29 @@ $(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked
 
 $(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
+
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/route.odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
+
+# GDS
+# The cells' layouts are merged as instances, with the platform's layer map in its KLayout technology. The fakeram
+# macros have no layout in the kit and stay empty cells, which sign-off treats as black boxes.
+CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	! grep -q '^\[ERROR\]' $(FLOW_DIR)/logs/gds.log
 
 $(FLOW_DIR)/reports/place.png: flow/picture.tcl $(FLOW_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl
@@ -85,11 +109,23 @@ ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff_early
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	bash scripts/reset_sim.sh
 	$(MAKE) ci-flow
 	$(OPENROAD) scripts/check_floorplan.tcl
 	bash scripts/scan_sim.sh $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/scan_chains.txt
+
+# SIGN-OFF
+# Every result from the RTL to the GDS, the sign-off command over all of it, then the project's own checks.
+# SIGNOFF_ARGS may add --record.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	bash scripts/reset_sim.sh || status=1; \
+	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	bash scripts/scan_sim.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains.txt || status=1; \
+	$(OPENROAD) scripts/check_targets.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR) $(LIB_DIR) build/signoff_ci build/signoff_early build/reset_sim build/scan_sim

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock_latency.tcl
 
 # FAST CORNER
 # load.tcl reads the slow cells alone and without a corner, and define_corners is refused once Liberty is read, so the
@@ -23,13 +24,19 @@ define_scene ss -mode [sta::cmd_mode_name] -liberty $slow_libs
 define_scene ff -mode [sta::cmd_mode_name] -liberty $fast_libs
 prepare_design
 read_constraints
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Clock wires run on M5, whose resistance is well under the platform's estimate for clock nets.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports
+
+# CLOCK GATE CLONES
+source [file dirname [info script]]/clone_gates.tcl
+clone_clock_gates 16
+global_connect
+detailed_placement
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before their registers. Their clock pins
@@ -146,9 +153,9 @@ estimate_parasitics -placement
 
 # Lowest, mean and highest latency in ps at each corner, for registers and macros apart
 proc report_latencies {title file} {
-    set macro_masters [::clock_arrival::macros]
+    set macro_masters [::clock_latency::macros]
     set found {}
-    dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {clock pins} [::clock_latency::latencies] {
         dict for {pin corners} $pins {
             set kind [expr {[[[$pin instance] cell] name] in $macro_masters ? "macros" : "registers"}]
             dict for {corner seconds} $corners {
@@ -186,10 +193,10 @@ check_constraints
 # macros hang on their branch. The chain is shortened one buffer at a time while the branch arrives more than half a
 # buffer after the mean of clk at SS.
 proc branch_latency {} {
-    set macro_masters [::clock_arrival::macros]
+    set macro_masters [::clock_latency::macros]
     set branch {}
     set all {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] clk] {
+    dict for {pin corners} [dict get [::clock_latency::latencies $macro_masters] clk] {
         set latency [expr {1e12 * [dict get $corners ss]}]
         lappend all $latency
         if {[string match *_clk_regs [[[sta::sta_to_db_pin $pin] getNet] getName]]} {
@@ -254,9 +261,9 @@ puts [format "cts: %d delay buffers taken out, ungated branch %.1f ps against a 
 # hold. A chain of buffers ahead of its root brings its mean arrival at SS to that of clk: one stage is measured, then
 # the rest are added.
 proc mean_latency {clock} {
-    set macro_masters [::clock_arrival::macros]
+    set macro_masters [::clock_latency::macros]
     set values {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] $clock] {
+    dict for {pin corners} [dict get [::clock_latency::latencies $macro_masters] $clock] {
         lappend values [dict get $corners ss]
     }
     return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]

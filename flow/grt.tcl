@@ -28,14 +28,44 @@ read_constraints
 set reports $flow_dir/reports
 
 # GLOBAL ROUTING
-set_routing_layers -signal M1-M7 -clock M1-M7
-set_global_routing_layer_adjustment M1-M7 0.25
+# M1 carries the cells' own pins and rails, so signals start on M2. Clock nets keep to M5 and up, where the tree's
+# wire model was set.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
 set start [clock seconds]
 # Routing goes on past overflow, so that the congestion report shows where it lies.
 global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
 puts "grt: global routing took [expr {[clock seconds] - $start}] s"
 
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# REPAIR ON ROUTED ESTIMATES
+# Slew and capacitance first, then setup at the slow scene and hold at both. Each step is followed by legalisation and
+# an incremental route of the nets that it moved.
+set block [ord::get_db_block]
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+puts "grt: repair took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+check_placement -verbose
+
 # ANTENNAS
+# The kit's technology LEF has no antenna rules and the library no diode, so the check is run and nothing is repaired.
 check_antennas -report_file $reports/grt_antenna.txt
 
 # TIMING ON ROUTED ESTIMATES

@@ -1,5 +1,5 @@
-# Eight threads, and the same eight on every run, so that placement repeats exactly.
-set_thread_count 8
+# Eight threads, and the same eight on every run, so that placement repeats exactly. Side experiments may ask for fewer.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set flow_dir $::env(FLOW_DIR)
 set lib_dir $::env(LIB_DIR)

@@ -17,6 +17,14 @@ stitch_scan_chains 16
 check_constraints
 write_db $flow_dir/global_place.odb
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant of a module, so a tie net can cross the die with a slew that
+# repair_design leaves alone. Every load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # REPAIR
 # Design repair buffers in LVT. SLVT is released for timing repair alone, which swaps a cell only where a path needs it.
 set start [clock seconds]

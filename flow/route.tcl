@@ -5,9 +5,13 @@ prepare_design
 
 # DETAILED ROUTING
 # The guides come from global routing in the database, on the same layers.
-set_routing_layers -signal M1-M7 -clock M1-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set start [clock seconds]
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -save_guide_updates -drc_report_iter_step 5 -verbose 1
 puts "route: detailed routing took [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+# The technology LEF has no antenna rules, so this finds nothing to repair.
+check_antennas -report_file $flow_dir/reports/route_antenna.txt
 
 write_db $flow_dir/route.odb

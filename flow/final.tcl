@@ -1,0 +1,27 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $flow_dir/route.odb
+prepare_design
+
+# FILL
+# Every free site gets a decap or filler cell, so that the wells and rails run unbroken. Each threshold voltage has
+# its own implant layer, and a gap takes fill of its neighbours' kind.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# VIEWS
+# The netlist leaves out the physical-only cells, which have no function.
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+set physical_only {TAPCELL_ASAP7_75t_R}
+foreach cell $fill_cells {
+    lappend physical_only $cell
+}
+write_verilog -remove_cells $physical_only $flow_dir/final.v
