@@ -92,11 +92,10 @@ proc clock_source {net} {
     error "cts: clock path from [$net getName] does not end"
 }
 
-# Each macro gets a buffer of its own beside its clock pin, fed from the net ahead of the register leaf of its clock
-# that stands nearest, so that it sees about the leaf's arrival. The leaf nets themselves run too far across the die
-# to take a macro directly: hung there, the macros came 100 ps after the mean register arrival and dragged their
-# leaf's registers along. A leaf net is one that a clock buffer drives into scan flop clock pins, since nets into clock
-# gates arrive early by the gate and its own tree.
+# Each macro gets a buffer of its own beside its clock pin, fed from the nearest leaf net of its clock: a net that a
+# clock buffer drives into the clock pins of scan flops or clock gates, ungated. The leaves of the tree above the
+# clock-gate clones lie all over the die, so the feed wire stays short. The macros then arrive about a gate and a
+# buffer ahead of the registers, and a chain of buffers at each pin makes up the rest once the tree is timed (below).
 set leaves {}
 foreach net [$block getNets] {
     set driver ""
@@ -104,16 +103,17 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
             incr sinks
         }
     }
     if {!$sinks || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] x y
-    dict lappend leaves [clock_source $net] [list [$driver getInst] $x $y]
+    dict lappend leaves [clock_source $net] [list $net $x $y]
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_chains {}
 set count 0
 foreach entry $macro_clocks {
     lassign $entry pin root
@@ -126,25 +126,25 @@ foreach entry $macro_clocks {
     set best ""
     set best_distance 1e18
     foreach leaf [dict get $leaves $root] {
-        lassign $leaf buffer leaf_x leaf_y
+        lassign $leaf leaf_net leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best $buffer
+            set best $leaf_net
             set best_distance $distance
         }
     }
-    set feed [[$best findITerm A] getNet]
     incr count
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
     set net [odb::dbNet_create $block clknet_macro_$count]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend macro_chains [list $pin $buffer $x $y]
     puts [format "cts: %s on %s from %s, %.1f um from its leaf buffer" [[$pin getInst] getName] [$net getName] \
-        [$feed getName] [ord::dbu_to_microns $best_distance]]
+        [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 repair_clock_nets
@@ -298,6 +298,56 @@ for {set index 2} {$index <= $stages} {incr index} {
 }
 puts [format "cts: clk mean %.1f ps, ctrl_clk mean %.1f ps, %d stages of %.1f ps ahead of ctrl_clk" \
     $clk_mean $ctrl_mean $stages $stage_delay]
+
+# MACRO CLOCK BALANCE
+# Each macro whose clock arrives more than half a stage before the mean register arrival of clk at SS gets one more
+# buffer between its chain and its pin, and the tree is timed again, until none does.
+proc register_mean {clock} {
+    set macro_masters [::clock_latency::macros]
+    set values {}
+    dict for {pin corners} [dict get [::clock_latency::latencies $macro_masters] $clock] {
+        if {[[[$pin instance] cell] name] ni $macro_masters} {
+            lappend values [dict get $corners ss]
+        }
+    }
+    return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pin_arrival {pin} {
+    return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set target [register_mean clk]
+set added 0
+for {set round 1} {$round <= 8} {incr round} {
+    set late 0
+    foreach entry $macro_chains {
+        lassign $entry pin first x y
+        set arrival [pin_arrival $pin]
+        if {$arrival >= $target - 12.0} continue
+        incr late
+        incr added
+        set previous [$pin getNet]
+        set stage [odb::dbInst_create $block $macro_buffer clkbuf_macro_stage_$added]
+        set net [odb::dbNet_create $block clknet_macro_stage_$added]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$stage findITerm A] connect $previous
+        [$stage findITerm Y] connect $net
+        $pin connect $net
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+    }
+    if {!$late} break
+    estimate_parasitics -placement
+}
+foreach entry $macro_chains {
+    lassign $entry pin first x y
+    puts [format "cts: %s clock at %.1f ps against a register mean of %.1f ps" [[$pin getInst] getName] \
+        [pin_arrival $pin] $target]
+}
+puts "cts: $added buffers added to the macro clock chains"
 
 detailed_placement
 estimate_parasitics -placement
