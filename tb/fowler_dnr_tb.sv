@@ -1881,6 +1881,8 @@ module fowler_dnr_tb;
     logic [1:0] response;
     logic [1:0] read_response;
     logic [31:0] garbage;
+    int done_before;
+    int beats_before;
     load_case(case_name == "" ? "widths" : case_name);
     clamp_sizes = 1;
     if (frame_count < 3)
@@ -1940,6 +1942,19 @@ module fowler_dnr_tb;
       if (status[11] && frames_done < 2)
         fail($sformatf("STATUS reads %08h after FRAME_DONE was cleared and before the next frame left", status));
     end
+
+    // FRAME_DONE cleared in the middle of frame 1, with beats leaving before the read
+    wait (output_frame >= 1 && output_line >= 4 || failed);
+    done_before = frames_done;
+    write_register(STATUS_ADDR, 32'h00000800, 4'hf);
+    beats_before = output_next;
+    wait (output_next >= beats_before + 4 || failed);
+    read_register(STATUS_ADDR, status);
+    if (frames_done != done_before)
+      fail("a frame left while FRAME_DONE was checked in the middle of frame 1");
+    else if (status[11])
+      fail($sformatf("STATUS reads %08h in the middle of frame 1 (line %0d) after FRAME_DONE was cleared", status,
+                     output_line));
     finish_case();
   endtask
 
