@@ -80,8 +80,10 @@ seeds)                      toggling) and ``s_axis_tvalid`` gaps, in every phase
 While an output beat waits (``m_axis_tvalid`` high, ``m_axis_tready`` low),
 at most two input beats are taken. A run fails when no stream handshake
 happens for 4096 cycles while beats are owed, or no handshake on any port for
-20,000 cycles. The runs take 32 s of processor time together
-(``signoff run signoff/fowler_dnr.toml --only bench`` at commit 66c7e96). On
+20,000 cycles. The runs take 38 s together (``signoff run
+signoff/fowler_dnr.toml --only design,bench`` at commit 7561628), 26 s of it in
+``tall``; under heavier load the same runs took 48 s, over the 40 s that the
+sign-off bench rules ask for. On
 the RTL of commit b922f1e the ``waiting`` test fails: no stream handshake for
 4096 cycles, at input beat 2 of 1936. The other new tests pass on both RTLs.
 
@@ -94,11 +96,10 @@ was forced to 1.
 Coverage and mutants
 --------------------
 
-``signoff run --only coverage`` on the RTL of commit 8205d0f (unchanged
-since) reached 99.9% of the RTL's lines and 99.4% of its branches, before the
-``backpressure`` case changed. ``signoff run --only mutants`` at commit
-553029a caught 26 of 30 mutants over all
-modules and 19 of 20 in control logic. Four mutants survive:
+``signoff run --only coverage`` at commit 66c7e96 reached 99.9% of the RTL's
+lines (954 of 955) and 99.4% of its branches (486 of 489), with no exclusion.
+CI runs it. ``signoff run --only mutants`` at commit 7561628 caught 27 of 30 mutants over
+all modules and 19 of 20 in control logic. Four mutants survive:
 
 ====================================================== ==================================================
 survivor                                               analysis
@@ -112,13 +113,36 @@ clock inverted at the gate of one ``TABLE0`` entry     A table write strobe last
                                                        the pair gives the same delay line.
 ``u_lap_delay``: a bit of the ring's upper wrap stuck  ``ring14`` with an offset of -1 never exceeds 13,
                                                        so that branch is unreachable.
-``u_stream_in``: bit 3 of ``row_top_q`` inverted       Not analysed. It is listed as a weakness of the
-                                                       bench.
+``u_stream_in``: bit 3 of ``row_top_q`` inverted       The count of rows above stops at 7 instead of
+                                                       15, and no stage tells apart counts of 4 and
+                                                       more. No test at the ports can see it.
 ====================================================== ==================================================
 
-A fifth survivor of an earlier draw, a carry-save bit of a coarse weight
-unit's square, was caught once the ``backpressure`` case carried strong noise
-and short coarse shifts.
+The inverted bit 3 of ``row_top_q`` is read inverted everywhere, its own hold
+path included, so the bit toggles on every advance that loads nothing. The
+register is clocked only on advances and a row slot has ``P`` of them, a
+multiple of four, so the count sampled into the row history at column 0 is
+still correct. The saturation test at the end of a row reads the count with
+bit 3 flipped and fires at 7, so rows 8 and later of a frame and the blank
+rows after it carry 7 instead of 8 to 15. A frame start writes 0 whatever the
+register holds, and after a reset the input stage waits at column 0 for the
+next frame start, so the reset value reaches no row. A window reaches at most
+two level-1 rows or one level-2 row above its own row, which is four input
+rows. The stages test the count only for 0, for 2, for ``top / 2 = 0`` and
+``top / 4 = 0``, and the level-1 reduce clamp uses ``top / 2`` only below 2.
+All of these are the same for every count of 4 and more. In a simulation of
+the mutant the row history differed only in those entries, and every output
+port in every cycle of all twelve runs matched the design's, including
+``m_axis_tuser`` and ``m_axis_tdata`` while ``m_axis_tvalid`` is low.
+
+A survivor of this draw, bit 12 of ``u_stream_out.head_q`` stuck at 1, set
+``FRAME_DONE`` on every output beat. The ``concurrent`` run now clears
+``FRAME_DONE`` at line 4 of frame 1 and reads ``STATUS`` after four more
+output beats. It fails on that mutant with "STATUS reads 00000800 in the
+middle of frame 1 (line 4) after FRAME_DONE was cleared". A fifth survivor of
+an earlier draw, a carry-save bit of a coarse weight unit's square, was
+caught once the ``backpressure`` case carried strong noise and short coarse
+shifts.
 
 Other checks
 ------------
