@@ -300,8 +300,8 @@ puts [format "cts: clk mean %.1f ps, ctrl_clk mean %.1f ps, %d stages of %.1f ps
     $clk_mean $ctrl_mean $stages $stage_delay]
 
 # MACRO CLOCK BALANCE
-# Each macro (or moved register, below) whose clock arrives more than half a stage before the mean register arrival
-# of clk at SS gets one more buffer between its chain and its pin, and the tree is timed again, until none does.
+# Each macro whose clock arrives more than half a stage before the mean register arrival of clk at SS gets one more
+# buffer between its chain and its pin, and the tree is timed again, until none does.
 proc register_mean {clock} {
     set macro_masters [::clock_latency::macros]
     set values {}
@@ -313,75 +313,12 @@ proc register_mean {clock} {
     return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Database names keep the netlist's escapes (count_q\[0\]), which is the form get_pins matches.
 proc pin_arrival {pin} {
     return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 
 estimate_parasitics -placement
 set target [register_mean clk]
-
-# LATE UNGATED REGISTERS
-# The ungated registers (stream ports, SRAM read flags, status) sit on a branch of their own whose few leaves run
-# across the die, so its farthest registers arrive well after the rest. Each of them that arrives more than 15 ps
-# after the register mean moves, as a macro does, to a buffer chain on the nearest leaf that feeds the clock gates.
-set gate_leaves {}
-foreach net [$block getNets] {
-    set driver ""
-    set gates 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            incr gates
-        }
-    }
-    if {!$gates || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[clock_source $net] ne "clk"} continue
-    lassign [[$driver getInst] getLocation] x y
-    lappend gate_leaves [list $net $x $y]
-}
-
-set moved 0
-foreach net [$block getNets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || ![string match clkbuf_*_clk_regs [$driver getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
-        if {[pin_arrival $iterm] <= $target + 15.0} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        set best_distance 1e18
-        foreach leaf $gate_leaves {
-            lassign $leaf leaf_net leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $leaf_net
-                set best_distance $distance
-            }
-        }
-        incr moved
-        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_late_$moved]
-        set late_net [odb::dbNet_create $block clknet_late_$moved]
-        $late_net setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm Y] connect $late_net
-        $iterm connect $late_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend macro_chains [list $iterm $buffer $x $y]
-    }
-}
-puts "cts: $moved late ungated registers moved to the clock-gate leaves"
-estimate_parasitics -placement
-
 set added 0
 for {set round 1} {$round <= 8} {incr round} {
     set late 0
