@@ -26,7 +26,7 @@ LIBERTY_FLAVOURS := LVT SLVT
 LIBERTY_CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route final signoff ci-flow ci clean tools
+.PHONY: synth floorplan place cts grt route eco final signoff ci-flow ci clean tools
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -34,7 +34,8 @@ place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place.png
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png
 
 # LIBERTY
 # Unpacked copies of the kit's cell Liberty, read by Yosys and OpenROAD alike
@@ -78,7 +79,10 @@ $(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked
 $(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
-$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/route.odb
+	$(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl
+
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
 
 # GDS
@@ -103,6 +107,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 
 $(FLOW_DIR)/reports/place.png: flow/picture.tcl $(FLOW_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl
+
+$(FLOW_DIR)/reports/final.png: flow/picture.tcl $(FLOW_DIR)/final.odb
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -gui -log $(FLOW_DIR)/logs/picture_final.log \
+	  flow/picture.tcl
 
 # CI
 ci-flow: place

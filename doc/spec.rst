@@ -509,6 +509,14 @@ timed as synchronous and need no synchroniser. A one-cycle strobe of
 ``ctrl_clk`` is seen by ``clk`` registers in two consecutive cycles, and every
 such crossing in the design is idempotent.
 
+Insertion delay is the latest arrival at any register or macro clock pin at
+SS, and skew the spread of ``clk`` arrivals over the same pins, gated branches
+included. To meet both, every clock gate with more than 16 registers is
+cloned after placement, one clone for each group of nearby registers, so that
+each gated branch is shallow and starts near its registers. Each SRAM clock
+pin hangs on the nearest ungated leaf of ``clk`` through a short buffer chain
+that brings it to the mean register arrival.
+
 ``rst_n`` and ``ctrl_rst_n`` are synchronous and active low. Each is
 registered once on entry, and that register drives a buffer tree with a full
 cycle to every register of its domain. Every handshake output is gated by the

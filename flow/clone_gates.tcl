@@ -4,8 +4,9 @@
 # insertion delay. Each gate with more than clone_limit sinks is split here into clones with the same clock, enable and
 # test enable, one for each group of nearby sinks, so that every gated branch is shallow and starts near its registers.
 # The groups come from halving the sinks along the longer side of their box until each holds at most clone_limit.
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
+# A group is also halved while its box is longer than max_span (database units), where that is given.
+proc split_sinks {sinks limit {max_span 0}} {
+    if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
     set xs {}
@@ -17,11 +18,16 @@ proc split_sinks {sinks limit} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] <= $limit && ($max_span <= 0 || max($span_x, $span_y) <= $max_span)} {
+        return [list $sinks]
+    }
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_sinks [lrange $sorted $half end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $max_span] \
+        [split_sinks [lrange $sorted $half end] $limit $max_span]]
 }
 
 proc clone_clock_gates {limit} {

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 prepare_design
 
 # FILL
@@ -15,6 +15,16 @@ foreach flavour {R L SL} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# NET NAMES
+# A net may carry the name of an instance (the ctrl_clk balance stages), which a Verilog reader refuses. Such a net
+# gets a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
 
 # VIEWS
 # The netlist leaves out the physical-only cells, which have no function.

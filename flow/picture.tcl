@@ -1,4 +1,5 @@
-read_db $::env(FLOW_DIR)/place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_db $::env(FLOW_DIR)/$stage.odb
 
 # Cells, macros and pins without the power grid, at about 8 pixels a micron
 gui::set_display_controls "*" visible false
@@ -8,6 +9,9 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Signal" visible true
+if {$stage ne "place"} {
+    gui::set_display_controls "Nets/Clock" visible true
+}
 
 # One colour for each region of the data flow
 set regions {
@@ -31,5 +35,5 @@ gui::clear_selections
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 1600 $::env(FLOW_DIR)/reports/place.png
+save_image -area $area -width 1600 $::env(FLOW_DIR)/reports/$stage.png
 exit

@@ -20,4 +20,17 @@ place-2 64bdd35 placement    +54      0                                 17,215 u
 cts-1   d024af2 clock tree   -22                 -332                                 cts_first.rst
 cts-3   d024af2 clock tree   +14.6    0          +4.2                   18,240 um2    cts_first.rst
 grt-1   d024af2 global route -38.5    -240       -37.1     0            18,240 um2    cts_first.rst
+route-1 cdec232 detail route                               0        0                 first_pass.rst
+synth-3 7bc8f31 synthesis                                               92,594 cells  first_pass.rst
+place-3 cdec232 placement    +34.2    0                                 17,224 um2    first_pass.rst
+cts-4   cdec232 clock tree   +2.8     0          +4.2                   18,608 um2    cts_clones.rst
+cts-5   59070bc clock tree   +12.9    0          +3.7                   18,481 um2    cts_clones.rst
+grt-2   59070bc global route +5.3     0          +3.1      0                          first_pass.rst
+route-2 59070bc detail route                               0        0                 first_pass.rst
 ======= ======= ============ ======== ========== ========= ======== === ============= ===============
+
+route-1 cdec232 detail route                               0        0                 first_pass.rst
+the global and detailed routing scripts of commit cdec232; its fill step
+failed and it wrote no database. synth-3 is the frozen RTL. place-3 to
+route-2 59070bc detail route                               0        0                 first_pass.rst
+extraction and the ECO are those of the sign-off run in ``first_pass.rst``.

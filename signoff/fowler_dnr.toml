@@ -1,10 +1,15 @@
 include = "signoff/fowler_dnr.limits.toml"
 design = "design.json"
+# About 90,000 cells and seven macros: every tool gets three times its usual time.
+patience = 3
+
+[vars]
+flow = "build/flow"                # -D flow=FOLDER judges another build of the same flow
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
