@@ -82,7 +82,7 @@ $(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/eco.odb: flow/eco.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/route.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl
 
-$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/route.odb
 	$(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
 
 # GDS

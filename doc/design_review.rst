@@ -34,13 +34,15 @@ as it then stood (commit b922f1e).
      - high
      - A frame of another width waits with ``s_axis_tready`` low while blank
        rows of the old width drain the old frame.
-     - Bench run ``widths`` (256, 208, 256), bit-exact.
+     - Bench run ``widths,gaps`` (256, 208, 256), bit-exact, on the RTL and
+       on both netlists (sign-off gatesim, first pass).
    * - R3
      - Core reset while idle, during a stall or at power-up: every clock gate
        is closed, so gated registers keep stale state.
      - high
      - Every clock-gate enable is ``advance | reset_active``.
-     - Bench run ``reset_core`` (idle, stall, mid-frame).
+     - Bench run ``reset_core`` (idle, stall, mid-frame);
+       ``scripts/reset_sim.sh`` (four-state).
    * - R4
      - ``rst_n`` is registered on entry, so ``s_axis_tready`` stays high for
        a cycle after the reset is sampled and a pixel is lost; on AXI4-Lite a
@@ -57,7 +59,7 @@ as it then stood (commit b922f1e).
      - The wrapper loads its read-data register on the edge after every read,
        whatever ``advance`` is. Our macro models drive X without ``ce``.
      - Bench runs ``backpressure`` (stalls in every phase of the column
-       period).
+       period) and ``patterns,waiting``.
    * - R6
      - A full filter for each level: the level-1 filter is busy 25% of the
        time and the level-2 filter 6%.
@@ -83,9 +85,10 @@ as it then stood (commit b922f1e).
        shift hold is not repaired.
      - medium
      - The flow's constraints leave ``scan_en`` free; sign-off's modes hold it.
-     - Shift-mode hold in the sign-off run and the scan shift simulation,
-       neither run yet; the flow's own timing bounds ``scan_en`` by the shift
-       budget (run place-1).
+     - Shift-mode hold in the sign-off run of the first pass (worst -4.2 ps,
+       on ``rst_n``, the same path as in ``func``, no shift path), and
+       ``scripts/scan_sim.sh`` through all 16 chains of the final database
+       (``runs/first_pass.rst``).
    * - R10
      - At three levels an output pixel reaches about 17 raw columns to each
        side, past the 8-column apron, so adjacent stripes can differ at the

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-read_db $flow_dir/eco.odb
+read_db $flow_dir/route.odb
 prepare_design
 
 # FILL

@@ -43,3 +43,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are inserted in the layout; the RTL carries the scan ports with scan_out tied low"
+
+# PORTS WITHOUT LOGIC
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]",
+         "m_axis_tdata[15]", "axil_bresp[0]", "axil_rresp[0]"]
+reason = "the interface drives the upper six bits of the 16-bit output TDATA low under the 10-bit Bayer sample, and answers OKAY or SLVERR, whose low bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]",
+         "s_axis_tdata[15]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "the input TDATA carries a 10-bit raw sample in its low bits, and no register has a field in WDATA bits 31:30"
