@@ -158,12 +158,20 @@ Other checks
   through all 16 chains in Verilator with ``scan_en`` high, cell models built
   from Liberty. Every bit must come out after exactly the chain's length with
   the chain's polarity (each SDFH inverts). On the placed database of run
-  place-2 all 16 chains pass. It was seen to fail on a copy with one flop's
+  place-2 and on the final database of the first pass (``make signoff`` at
+  commit 35e0b21) all 16 chains pass. It was seen to fail on a copy with one flop's
   scan enable tied low, one with a chain cut and rejoined, and one with a
   cell that has no model. It proves connection, order and polarity, not hold.
 - ``scripts/check_floorplan.tcl``: holds the placed database to the floorplan
   and scan targets. It was seen to fail on a database with one macro flipped,
   one pin moved and one chain cut.
+- ``scripts/check_targets.tcl``: insertion delay and skew of each clock at
+  SS over every register and macro clock pin, the utilisation of the core and
+  the SLVT share of cells, each against its target. A missed target must
+  stand in ``signoff/pending`` under its own key, and a key there must name a
+  missed target. It was seen to fail on a placed database (no clock tree) and
+  on the global-route database of run grt-2 while the skew row still stood in
+  the pending list after the skew had been met.
 
 Known weaknesses
 ----------------

@@ -208,8 +208,26 @@ foreach group [split_sinks $slow_sinks 8 [ord::microns_to_dbu 15.0]] {
     $buffer setPlacementStatus PLACED
     lappend chains [list $buffer $group_net [lindex $group 0 0] $x $y]
 }
+# A branch buffer whose registers have all moved drives nothing now, and the router stops on a pin that no guide
+# visits (DRT-0222), so it goes, and so does any buffer above it that is left with no load.
+set removed 1
+set dropped 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_clk_regs [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        incr dropped
+    }
+}
 global_connect
-puts "eco: $moved ungated registers in $group_count groups moved to the clock-gate leaves"
+puts "eco: $moved ungated registers in $group_count groups moved to the clock-gate leaves, $dropped idle buffers removed"
 
 # Mean register arrival of clk and the arrival of each chain, on placement estimates
 estimate_parasitics -placement

@@ -74,6 +74,40 @@ The first ``signoff run`` on this layout (signoff-0, not recorded) found:
   as tall as the M8 strap is wide. Stock blocks have neither.
 - Placement, macros, grid, routing, antenna, LVS and the corner set passed.
 
+Recorded sign-off run
+---------------------
+
+After the netlist fix, ``make signoff SIGNOFF_ARGS=--record`` at commit
+35e0b21 (run signoff-1, ``runs/signoff.csv``) judged the same routed layout
+without the ECO stage::
+
+   SIGNOFF FAIL fowler_dnr (not signed off): 22 passed; failed: rtl;
+   open: ir, drc, slack, clocks, electrical
+
+============================== ==================================================
+check                          result
+============================== ==================================================
+bench, gatesim                 12 runs on the RTL, 24 items on both netlists, pass
+coverage, mutants              99.9% / 99.4%; 27 of 30 and 19 of 20 caught
+equiv, structure, crossings    pass (structure with the ports of ``[[allow]]``)
+placement, macros, grid        pass; 58.4% utilisation
+routing, lvs, parasitics       pass; 446,033 um of wire, 0 router violations
+slack                          setup +27.5 ps (SS), hold -4.2 ps (FF, ``rst_n``)
+clocks                         skew 55 ps, clock-pin slew 115 ps at TT (limit 60)
+electrical                     scan enable slew 0.3237 ns, 10 unbuffered ports
+drc                            M6.W.2 (102), V7.M7.EN.1 (11)
+ir                             VDD 3.08%, 19.4 mV
+power                          81.5 mW at SS (estimate: typical-only SRAM views)
+rtl                            20 registers differ, fed from ``LEVEL0`` bits 23:18
+============================== ==================================================
+
+The ``rtl`` failure was not on the pending list when the run was made, so the
+verdict is FAIL rather than OPEN. ``equiv`` (final against synthesised
+netlist) passes, and both netlists pass every bench run, including the
+``registers`` test that writes every register with every strobe pattern, so
+the difference may lie in states that the RTL never reaches, but that is not
+shown yet.
+
 ECO stage
 ---------
 
@@ -85,6 +119,13 @@ clock-gate leaf, balanced to the register mean. Only new, moved and resized
 cells are legalised and their nets rerouted. Timing repair is left out of
 this stage: with the extracted SPEF read, the resizer has no estimate of its
 own and timed wires as zero (EST-0027), which made up 2,118 hold misses.
+
+A first incremental reroute of the changed nets left 2.4 million violations
+after the router's first pass and was stopped. A full reroute then stopped at
+once with ``DRT-0222`` (a branch buffer whose registers had all moved drove
+nothing); the stage now removes such buffers, but has not yet run to
+completion, so ``make final`` still reads the routed database and the stage
+stands alone as ``make eco``.
 
 The grid's DRC markers need a new grid (straps on M6 and M7 so that no via
 stack passes through them), which means a new placement and route; that is

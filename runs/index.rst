@@ -10,27 +10,29 @@ clocks before the tree. Hold is the worst at FF; cts-1's figures are before
 repair, and it ran an earlier version of ``flow/cts.tcl`` than the one
 committed. Blank cells were not measured.
 
-======= ======= ============ ======== ========== ========= ======== === ============= ===============
-run     commit  stage        WNS (ps) TNS (ps)   hold (ps) overflow DRC cell area     record
-======= ======= ============ ======== ========== ========= ======== === ============= ===============
-synth-1 fb93868 synthesis                                               118,069 cells synth_first.rst
-place-1 9d6b00c placement    -258     -1,256,494                        20,120 um2    place_first.rst
-synth-2 8205d0f synthesis                                               92,594 cells  synth_first.rst
-place-2 64bdd35 placement    +54      0                                 17,215 um2    place_first.rst
-cts-1   d024af2 clock tree   -22                 -332                                 cts_first.rst
-cts-3   d024af2 clock tree   +14.6    0          +4.2                   18,240 um2    cts_first.rst
-grt-1   d024af2 global route -38.5    -240       -37.1     0            18,240 um2    cts_first.rst
-route-1 cdec232 detail route                               0        0                 first_pass.rst
-synth-3 7bc8f31 synthesis                                               92,594 cells  first_pass.rst
-place-3 cdec232 placement    +34.2    0                                 17,224 um2    first_pass.rst
-cts-4   cdec232 clock tree   +2.8     0          +4.2                   18,608 um2    cts_clones.rst
-cts-5   59070bc clock tree   +12.9    0          +3.7                   18,481 um2    cts_clones.rst
-grt-2   59070bc global route +5.3     0          +3.1      0                          first_pass.rst
-route-2 59070bc detail route                               0        0                 first_pass.rst
-======= ======= ============ ======== ========== ========= ======== === ============= ===============
+========= ======= ============ ======== ========== ========= ======== === ============= ===============
+run       commit  stage        WNS (ps) TNS (ps)   hold (ps) overflow DRC cell area     record
+========= ======= ============ ======== ========== ========= ======== === ============= ===============
+synth-1   fb93868 synthesis                                               118,069 cells synth_first.rst
+place-1   9d6b00c placement    -258     -1,256,494                        20,120 um2    place_first.rst
+synth-2   8205d0f synthesis                                               92,594 cells  synth_first.rst
+place-2   64bdd35 placement    +54      0                                 17,215 um2    place_first.rst
+cts-1     d024af2 clock tree   -22                 -332                                 cts_first.rst
+cts-3     d024af2 clock tree   +14.6    0          +4.2                   18,240 um2    cts_first.rst
+grt-1     d024af2 global route -38.5    -240       -37.1     0            18,240 um2    cts_first.rst
+route-1   cdec232 detail route                               0        0                 first_pass.rst
+synth-3   7bc8f31 synthesis                                               92,594 cells  first_pass.rst
+place-3   cdec232 placement    +34.2    0                                 17,224 um2    first_pass.rst
+cts-4     cdec232 clock tree   +2.8     0          +4.2                   18,608 um2    cts_clones.rst
+cts-5     59070bc clock tree   +12.9    0          +3.7                   18,481 um2    cts_clones.rst
+grt-2     59070bc global route +5.3     0          +3.1      0                          first_pass.rst
+route-2   59070bc detail route                               0        0                 first_pass.rst
+signoff-1 35e0b21 sign-off     +27.5               -4.2               113 18,368 um2    first_pass.rst
+========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
-route-1 cdec232 detail route                               0        0                 first_pass.rst
+route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
 the global and detailed routing scripts of commit cdec232; its fill step
 failed and it wrote no database. synth-3 is the frozen RTL. place-3 to
-route-2 59070bc detail route                               0        0                 first_pass.rst
-extraction and the ECO are those of the sign-off run in ``first_pass.rst``.
+route-2 are the main build (``make final``). signoff-1 is the recorded
+``make signoff`` of that layout, with extracted parasitics (WNS at SS, hold at
+FF, DRC markers that stock blocks do not have, cells and macros in the area).
