@@ -47,7 +47,7 @@ route-2                                  0 DRC
 The project's own check (``scripts/check_targets.tcl``) on the routed
 database, with the platform's extraction rules, gave ``clk`` 263.3 ps
 earliest, 293.8 ps mean and 319.8 ps latest, a spread of 56.5 ps, and
-``ctrl_clk`` 258.0 ps latest. The estimates of the tree stage were about
+``ctrl_clk`` 258.0 ps latest (259.5 ps on the final database, once the balance nets had their own names and parasitics). The estimates of the tree stage were about
 30 ps higher.
 
 First sign-off run
