@@ -120,20 +120,22 @@ It runs `signoff run signoff/fowler_dnr.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check
 `scripts/reset_sim.sh`, the flow through placement, `signoff run --early` on
 the placed database, `scripts/check_floorplan.tcl` and the scan shift
-simulation through all 16 chains, `scripts/scan_sim.sh`. It takes about 40
+simulation through all 16 chains, `scripts/scan_sim.sh`. It takes 40 to 55
 minutes, most of it in global placement.
 
     make signoff
 
 builds every result from the RTL to the GDS (`make final`: synthesis,
 floorplan, grid, scan, placement, clock trees, global and detailed routing,
-the ECO stage, fill, views and the GDS), then runs the whole sign-off and the
+fill, views and the GDS), then runs the whole sign-off and the
 project's own checks: `scripts/reset_sim.sh`, `scripts/check_floorplan.tcl`,
 `scripts/scan_sim.sh` on the final database and `scripts/check_targets.tcl`.
 It takes about two and a half hours on eight threads. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Each stage also has its own
-target (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`,
-`final`). Results go to `build/`, which is never committed.
+target (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
+`final`). `make eco` runs the ECO stage on the routed database on its own; it
+is not yet part of `make final`. Results go to `build/`, which is never
+committed.
 
 `python3 model/gen_cases.py` writes the test cases, `python3
 model/test_model.py` checks the model, and `python3 model/seams.py` measures
