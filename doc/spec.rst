@@ -476,8 +476,13 @@ resets, scan             south          M5, M7
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps of
 0.12 um on M5 at a 5.4 um pitch that also reach the macros' M4 supply pins,
-and a mesh of 1.6 um straps at a 24 um pitch on M8 and M9. The block's supply
-pins are on M9.
+and a mesh of 1.6 um straps at a 12 um pitch on M8 and M9. The block's supply
+pins are on M9. Between them, each supply has straps of 0.288 um on M6 at an
+8 um pitch and of 0.544 um on M7 at a 12 um pitch, so that each via stack
+climbs one layer at a time. In the first pass the M5 straps met the M8 mesh
+through stacks whose M6 and M7 pads, 1.5 um long across their layers'
+direction, broke the kit's width and enclosure rules, and the drop at the
+south-west macro was 3.08% against 3% on the 24 um mesh (run signoff-1).
 
 Timing budget
 -------------

@@ -10,18 +10,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 that cross the macros, and a mesh on M8 and M9 that carries the block's pins.
+# Rails on M1 and M2, straps on M5 that cross the macros, and a mesh on M8 and M9 that carries the block's pins. M6 and
+# M7 carry straps between them: a via stack straight from M5 to a 1.6 um M8 strap leaves M6 and M7 pads 1.5 um long
+# across their routing direction, which the kit's rules refuse (M6.W.2, V7.M7.EN.1), and the straps also shorten the
+# path from the M5 straps to the mesh, which sets the drop at the macros. Every M5 strap meets an M6 strap within 4 um,
+# and the mesh has a pin strap of each supply every 12 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.4 -pitch 24.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.4 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 3.712 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Default via arrays above M5 break the cut spacing rules of the kit, hence the wider cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
