@@ -441,15 +441,18 @@ Floorplan
 
 The die is a rectangle of 1.5:1 sized at the first synthesis for 54%
 utilisation of standard cells and macros, and it is fixed at RTL freeze. The
-sizes below come from commit 8205d0f (``make floorplan``):
+sizes below come from the synthesis of the frozen RTL with the synthesis
+script that maps the level registers to flops before optimisation
+(``make floorplan`` of run synth-4); the first freeze figures, at commit
+8205d0f, were 11,808 um2 of cells and a die 0.054 um wider:
 
 ============================== ==================================
 quantity                       value
 ============================== ==================================
-standard cells, flops as SDFH  11,808 um2
+standard cells, flops as SDFH  11,803 um2
 macros                         5,287 um2
-core                           219.186 x 144.450 um (31,662 um2)
-die                            223.506 x 148.770 um (33,251 um2)
+core                           219.132 x 144.450 um (31,654 um2)
+die                            223.452 x 148.770 um (33,243 um2)
 margin, die to core            2.16 um (8 rows)
 ============================== ==================================
 

@@ -39,9 +39,18 @@ read_slang --top $top --keep-hierarchy --ignore-assertions -D SYNTHESIS {*}$::en
 setattr -unset init
 hierarchy -check -top $top
 
-# Registers the RTL marks keep are duplicates on purpose (one copy per floorplan region), so opt_merge must not fold them.
-
 yosys proc
+
+# Register arrays become flops here, before optimisation. Left as memories, the level registers lost their two
+# constant bit lanes in memory_opt and were then mapped with the lane index of the narrowed memory in their names, so
+# that u_csr.level_q[0][18] held bit 20 of LEVEL0, and the sign-off check that matches netlist registers to the RTL by
+# name found 20 registers that differ. The case tables (ROMs) stay memories and are mapped to logic later, as before.
+memory_collect
+select -assert-count 1 t:\$mem_v2 c:level_q %i
+memory_map t:\$mem_v2 c:level_q %i
+select -assert-none t:\$mem_v2 c:level_q %i
+
+# Registers the RTL marks keep are duplicates on purpose (one copy per floorplan region), so opt_merge must not fold them.
 select -set kept w:* a:keep %i %ci1 t:\$*dff* %i
 setattr -set keep 1 @kept
 select -clear
