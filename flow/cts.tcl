@@ -187,6 +187,110 @@ suppress_message STA 1062
 read_constraints
 check_constraints
 
+# SLOW UNGATED LEAVES
+# The ungated registers (stream ports, SRAM read flags, status) are few and spread over the die, so the tree builder
+# gives their branch a few leaves that run across it, and the registers at the far ends saw a clock slew of up to
+# 115 ps at TT against sign-off's 60 in the first pass. Every register of that branch whose slew at SS exceeds 50 ps
+# on placement estimates moves, in groups of up to eight within 15 um, to a BUFx4 of its own on the nearest leaf that
+# feeds the clock gates, whose leaves lie all over the die. Each group's chain is balanced with the macros' below.
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+estimate_parasitics -placement
+set gate_leaves {}
+set slow_sinks {}
+foreach net [$block getNets] {
+    set driver ""
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            incr gates
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {$gates && [clock_source $net] eq "clk"} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend gate_leaves [list $net $x $y]
+    }
+    if {![string match clkbuf_*_clk_regs [[$driver getInst] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[get_property [pin_of $iterm] slew_max] <= 50.0} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend slow_sinks [list $iterm $x $y]
+    }
+}
+if {![llength $gate_leaves]} {
+    error "cts: no leaf net of clk feeds a clock gate"
+}
+
+set group_chains {}
+set moved 0
+set group_count 0
+foreach group [split_sinks $slow_sinks 8 [ord::microns_to_dbu 15.0]] {
+    if {![llength $group]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+        lassign $sink iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set best ""
+    set best_distance 1e18
+    foreach leaf $gate_leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    incr group_count
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_ungated_$group_count]
+    set group_net [odb::dbNet_create $block clknet_ungated_$group_count]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+        incr moved
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend group_chains [list $buffer $group_net [lindex $group 0 0] $x $y]
+}
+
+# A branch buffer whose registers have all moved drives nothing, and the router stops on a pin that no guide visits
+# (DRT-0222), so it goes, and so does any buffer above it that is left with no load.
+set dropped 0
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_clk_regs [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        incr dropped
+    }
+}
+global_connect
+puts "cts: $moved ungated registers in $group_count groups moved to the clock-gate leaves, $dropped idle buffers removed"
+estimate_parasitics -placement
+
 # FREE BRANCH TRIM
 # The tree builder balances the ungated registers against the clock gates with a chain of delay buffers ahead of their
 # branch, and overshot by 33 ps at SS. The ungated registers hold the stream ports and the SRAM read registers, and the
@@ -348,6 +452,47 @@ foreach entry $macro_chains {
         [pin_arrival $pin] $target]
 }
 puts "cts: $added buffers added to the macro clock chains"
+
+# Each moved group's chain gets one more buffer between it and its registers while its first register arrives more than
+# half a stage before the register mean.
+set group_added 0
+for {set round 1} {$round <= 8} {incr round} {
+    set late 0
+    set next {}
+    foreach chain $group_chains {
+        lassign $chain last net sample x y
+        if {[get_property [pin_of $sample] arrival_max_rise] >= $target - 12.0} {
+            lappend next $chain
+            continue
+        }
+        incr late
+        incr group_added
+        set stage [odb::dbInst_create $block $macro_buffer clkbuf_ungated_stage_$group_added]
+        set stage_net [odb::dbNet_create $block clknet_ungated_stage_$group_added]
+        $stage_net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $last} {
+                $iterm disconnect
+                $iterm connect $stage_net
+            }
+        }
+        [$stage findITerm A] connect $net
+        [$stage findITerm Y] connect $stage_net
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        lappend next [list $stage $stage_net $sample $x $y]
+    }
+    set group_chains $next
+    if {!$late} break
+    global_connect
+    estimate_parasitics -placement
+}
+foreach chain $group_chains {
+    lassign $chain last net sample x y
+    puts [format "cts: %s clock at %.1f ps against a register mean of %.1f ps" [[$sample getInst] getName] \
+        [get_property [pin_of $sample] arrival_max_rise] $target]
+}
+puts "cts: $group_added buffers added to the moved registers' chains"
 
 detailed_placement
 estimate_parasitics -placement

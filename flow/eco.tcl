@@ -49,21 +49,21 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS
-# Sign-off wants a buffer between every port that switches and the logic behind it. These ports met logic directly
-# after placement, because synthesis and repair left them alone. The two resets get one too: each met its first
-# register 4.2 and 0.6 ps short of hold at FF, and the buffer adds more than that.
+# Sign-off wants a buffer between every port that switches and the logic behind it. The placement stage buffers every
+# port but the clocks; any port that still meets a cell other than a buffer here (after a hand edit, say) gets one.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set count 0
-foreach name {axil_arvalid axil_awvalid m_axis_tready s_axis_tuser s_axis_tvalid scan_in[9] rst_n ctrl_rst_n
-              axil_awready axil_bresp[0] axil_bvalid axil_rvalid axil_wready m_axis_tdata[10]} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$bterm eq "NULL"} {
-        error "eco: no port $name"
-    }
+foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare || [llength [$net getITerms]] == 0} continue
+    set name [$bterm getName]
     incr count
     set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$count]
     set inner [odb::dbNet_create $block eco_port_net_$count]

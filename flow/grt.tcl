@@ -49,8 +49,10 @@ report_tns -min
 # an incremental route of the nets that it moved.
 set block [ord::get_db_block]
 set start [clock seconds]
+# The scan enable into four clock-gate clones came within 4 ps of the slew limit after extraction in the first pass,
+# so slew and capacitance keep a margin of a tenth.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 

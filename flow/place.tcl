@@ -25,6 +25,12 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every port that switches and the logic behind it; in the first pass ten ports met
+# logic directly. Every port but the clocks gets one, which also puts a cell's delay between each reset port and its
+# first register, which missed hold at FF by 4.2 ps there.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # REPAIR
 # Design repair buffers in LVT. SLVT is released for timing repair alone, which swaps a cell only where a path needs it.
 set start [clock seconds]
