@@ -61,6 +61,10 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# Setup repair can take out a buffer that the slew repair put in: in the second pass it left the reciprocal that the
+# fine filter broadcasts to its eight weight units on one 49 fF net, with a slew of 419 ps at its far registers. Slew
+# and capacitance are repaired once more at the end.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 puts "grt: repair took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
