@@ -35,7 +35,7 @@ as it then stood (commit b922f1e).
      - A frame of another width waits with ``s_axis_tready`` low while blank
        rows of the old width drain the old frame.
      - Bench run ``widths,gaps`` (256, 208, 256), bit-exact, on the RTL and
-       on both netlists (sign-off gatesim, first pass).
+       on both netlists (sign-off gatesim, runs signoff-1 and signoff-2).
    * - R3
      - Core reset while idle, during a stall or at power-up: every clock gate
        is closed, so gated registers keep stale state.
@@ -85,10 +85,11 @@ as it then stood (commit b922f1e).
        shift hold is not repaired.
      - medium
      - The flow's constraints leave ``scan_en`` free; sign-off's modes hold it.
-     - Shift-mode hold in the sign-off run of the first pass (worst -4.2 ps,
-       on ``rst_n``, the same path as in ``func``, no shift path), and
-       ``scripts/scan_sim.sh`` through all 16 chains of the final database
-       (``runs/first_pass.rst``).
+     - Shift-mode hold in the sign-off runs of the first and second passes
+       (signoff-1: worst -4.2 ps on ``rst_n``; signoff-2: worst -4.1 ps into
+       the delay line macro; each the same path as in ``func``, no shift
+       path), and ``scripts/scan_sim.sh`` through all 16 chains of the final
+       database (``runs/first_pass.rst``, ``runs/second_pass.rst``).
    * - R10
      - At three levels an output pixel reaches about 17 raw columns to each
        side, past the 8-column apron, so adjacent stripes can differ at the

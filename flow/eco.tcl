@@ -57,13 +57,19 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set bare 0
+    set tied 0
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match TIE* $master]} {
+            set tied 1
+        } elseif {![string match BUF* $master]} {
             set bare 1
         }
     }
-    if {!$bare || [llength [$net getITerms]] == 0} continue
+    # A constant output switches nothing and keeps its tie cell.
+    if {!$bare || $tied || [llength [$net getITerms]] == 0} continue
     set name [$bterm getName]
+    puts "eco: port $name meets [llength [$net getITerms]] cells with no buffer"
     incr count
     set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$count]
     set inner [odb::dbNet_create $block eco_port_net_$count]
@@ -93,187 +99,108 @@ global_connect
 puts "eco: $count port buffers"
 
 # SLEW
-# The scan enable into the clock-gate clones came within 4 ps of the slew limit. Timing repair is left out here: with
-# the extracted parasitics read from SPEF the resizer has no estimate of its own and times wires as zero (EST-0027),
-# which made up 2,118 hold misses that sign-off does not see.
-repair_design -slew_margin 10
-
-# UNGATED CLOCK LEAVES
-# A few leaves of the ungated branch run across the die, and the registers at their far ends saw a clock slew of up
-# to 115 ps at TT against sign-off's 60 (the SRAM read flags, the status and stream registers). Every register of
-# that branch whose slew at SS exceeds 58 ps (about 53 at TT) is moved, in groups of up to eight registers within 15 um, to
-# a buffer of its own on the nearest leaf that feeds the clock gates. Each group's chain is then lengthened one buffer
-# at a time until it arrives within half a stage of the register mean, on placement estimates.
-source [file dirname [info script]]/clone_gates.tcl
-source [file dirname [info script]]/clock_latency.tcl
-
-proc clock_source {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            return ""
-        }
-        set input ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input $iterm
-            }
-        }
-        if {$input eq "" || [$input getNet] eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
+# Slew and capacitance are repaired on the extracted wires. Timing repair is left out here: with the extracted
+# parasitics read from SPEF the resizer has no estimate of its own and times wires as zero (EST-0027), which made up
+# 2,118 hold misses that sign-off does not see. The design repair does its work all the same (in the second pass, a
+# net of the fine filter's weight arithmetic reached 0.364 ns at FF against 0.32).
+repair_design -slew_margin 10 -cap_margin 10
 
 proc pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-set gate_leaves {}
-set slow_sinks {}
-foreach net [$block getNets] {
+proc place_near {inst} {
+    lassign [$inst getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# CLOCK PINS
+# A register whose clock arrives with a slew over 80 ps at SS (sign-off allows 60 at TT, which is about 75 at SS) gets
+# a BUFx4 of its own beside it, so that the long leaf wire ends on the buffer's input and the register sees the
+# buffer's edge. In the second pass this was the control clock's reset register (137 ps at TT).
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match SDF* [$master getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set slew [get_property [pin_of $iterm] slew_max]
+    if {$slew <= 80.0} continue
+    incr clock_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [pin_of $iterm]] -location [place_near $inst] \
+        -buffer_name eco_clkpin_buffer_$clock_buffers -net_name eco_clkpin_net_$clock_buffers
+    # insert_buffer appends a number to the net name that it is given, so the new net is found through the pin.
+    [$iterm getNet] setSigType CLOCK
+    puts [format "eco: %s clock slew %.1f ps at SS, buffered" [$inst getName] $slew]
+}
+puts "eco: $clock_buffers clock pins buffered"
+
+# HOLD
+# Endpoints within 3 ps of a hold miss at FF get a BUFx2 between them and their net, placed by their driver, unless
+# their setup slack at SS is under 30 ps. In the second pass five data pins of one delay-line macro missed by up to
+# 4.1 ps; a BUFx2 adds more than twice that at FF.
+set hold_buffers 0
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 3.0] {
+    set pin [[$path_end path] pin]
+    set name [get_full_name $pin]
+    if {$name in $hold_pins} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < 30.0} {
+        puts [format "eco: %s misses hold by %.1f ps but has %.1f ps of setup; left alone" $name \
+            [expr {-1e12 * [$path_end slack]}] $setup]
+        continue
+    }
+    lappend hold_pins $name
+}
+foreach name $hold_pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
     set driver ""
-    set gates 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            incr gates
+    foreach other [get_pins -of_objects $net] {
+        if {[get_property $other direction] eq "output"} {
+            set driver [[sta::sta_to_db_pin $other] getInst]
         }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {$gates && [clock_source $net] eq "clk"} {
-        lassign [[$driver getInst] getLocation] x y
-        lappend gate_leaves [list $net $x $y]
+    # A pin that a port drives directly has no driving cell: the buffer then goes by the endpoint's own cell.
+    if {$driver eq "" || $driver eq "NULL"} {
+        set driver [[sta::sta_to_db_pin $pin] getInst]
     }
-    if {![string match clkbuf_*_clk_regs [[$driver getInst] getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {[get_property [pin_of $iterm] slew_max] <= 58.0} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend slow_sinks [list $iterm $x $y]
-    }
+    incr hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [place_near $driver] \
+        -buffer_name eco_hold_buffer_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    puts "eco: hold buffer on $name"
 }
-
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set chains {}
-set moved 0
-set group_count 0
-foreach group [split_sinks $slow_sinks 8 [ord::microns_to_dbu 15.0]] {
-    if {![llength $group]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-        lassign $sink iterm x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set best ""
-    set best_distance 1e18
-    foreach leaf $gate_leaves {
-        lassign $leaf leaf_net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf_net
-            set best_distance $distance
-        }
-    }
-    incr group_count
-    set buffer [odb::dbInst_create $block $clock_buffer eco_clkbuf_$group_count]
-    set group_net [odb::dbNet_create $block eco_clknet_$group_count]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $group_net
-    foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $group_net
-        incr moved
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend chains [list $buffer $group_net [lindex $group 0 0] $x $y]
-}
-# A branch buffer whose registers have all moved drives nothing now, and the router stops on a pin that no guide
-# visits (DRT-0222), so it goes, and so does any buffer above it that is left with no load.
-set removed 1
-set dropped 0
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_*_clk_regs [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-            odb::dbNet_destroy $output
-        }
-        incr removed
-        incr dropped
-    }
-}
+puts "eco: $hold_buffers hold buffers"
 global_connect
-puts "eco: $moved ungated registers in $group_count groups moved to the clock-gate leaves, $dropped idle buffers removed"
 
-# Mean register arrival of clk and the arrival of each chain, on placement estimates
-estimate_parasitics -placement
-set values {}
-dict for {pin corners} [dict get [::clock_latency::latencies] clk] {
-    lappend values [dict get $corners ss]
-}
-set target [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
-set added 0
-for {set round 1} {$round <= 8} {incr round} {
-    set late 0
-    set next {}
-    foreach chain $chains {
-        lassign $chain last net sample x y
-        if {[get_property [pin_of $sample] arrival_max_rise] >= $target - 12.0} {
-            lappend next $chain
-            continue
-        }
-        incr late
-        incr added
-        set stage [odb::dbInst_create $block $clock_buffer eco_clkbuf_stage_$added]
-        set stage_net [odb::dbNet_create $block eco_clknet_stage_$added]
-        $stage_net setSigType CLOCK
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ne $last} {
-                $iterm disconnect
-                $iterm connect $stage_net
-            }
-        }
-        [$stage findITerm A] connect $net
-        [$stage findITerm Y] connect $stage_net
-        $stage setLocation $x $y
-        $stage setPlacementStatus PLACED
-        lappend next [list $stage $stage_net $sample $x $y]
+# SETUP
+# Every LVT cell on a path within 10 ps of a setup miss at SS becomes its SLVT twin, which has the same footprint and
+# pins, so the wires stay as they are. In the second pass the worst setup path (a stream width register into the
+# address of the colour-difference line) met by 0.4 ps, and the reroute below moves each path by a few ps.
+# The swaps come last, after every timing query: in a trial, STA stopped on an assertion in the first query after a
+# swap with both scenes loaded. The cells are gathered first and swapped after.
+set near_critical {}
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 10.0] {
+    foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        dict set near_critical [[$iterm getInst] getName] 1
     }
-    set chains $next
-    if {!$late} break
-    global_connect
-    estimate_parasitics -placement
 }
-foreach chain $chains {
-    lassign $chain last net sample x y
-    puts [format "eco: %s clock at %.1f ps against a register mean of %.1f ps" [[$sample getInst] getName] \
-        [get_property [pin_of $sample] arrival_max_rise] $target]
+set swapped 0
+foreach name [dict keys $near_critical] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [regexp {^(SDF|ICG|TIE|DECAP|FILL)} $master]} continue
+    set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
 }
-puts "eco: $added buffers added to the moved registers' chains"
+puts "eco: $swapped cells swapped to SLVT on paths within 10 ps of a setup miss"
 
 # LEGALISATION
 # Cells that stand as they stood are locked, so that only new and resized cells move.

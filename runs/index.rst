@@ -28,6 +28,12 @@ cts-5     59070bc clock tree   +12.9    0          +3.7                   18,481
 grt-2     59070bc global route +5.3     0          +3.1      0                          first_pass.rst
 route-2   59070bc detail route                               0        0                 first_pass.rst
 signoff-1 35e0b21 sign-off     +27.5               -4.2               113 18,368 um2    first_pass.rst
+synth-4   7bedd4d synthesis                                               92,538 cells  second_pass.rst
+place-4   1472c58 placement    +47.8    0                                 17,240 um2    second_pass.rst
+cts-6     1472c58 clock tree   +11.3    0          +4.5                   18,508 um2    second_pass.rst
+grt-3     e1f05e8 global route +6.9     0          +5.0      0                          second_pass.rst
+route-3   e1f05e8 detail route                               0        0                 second_pass.rst
+signoff-2 e1f05e8 sign-off     +0.4                -4.1               0   18,399 um2    second_pass.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -36,3 +42,10 @@ failed and it wrote no database. synth-3 is the frozen RTL. place-3 to
 route-2 are the main build (``make final``). signoff-1 is the recorded
 ``make signoff`` of that layout, with extracted parasitics (WNS at SS, hold at
 FF, DRC markers that stock blocks do not have, cells and macros in the area).
+
+synth-4 to signoff-2 are the second pass, one ``make final`` from synthesis
+(with the flow files of the commits given, which change no stage before the
+one named) and ``make signoff SIGNOFF_ARGS=--record``. place-4 and cts-6 ran
+the flow of commit 1472c58 before it was committed; grt-3 is the stage of
+commit e1f05e8, which also ran once from the same tree database in a side
+folder with four threads and gave the same repair counts and slacks.

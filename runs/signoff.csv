@@ -2,16 +2,16 @@ name,figure,value
 fowler_dnr,bench_cycles,29547
 fowler_dnr,bench_input_cycles,24576
 fowler_dnr,bench_input_pixels,24576
-fowler_dnr,cell_area_um2,13080.9
-fowler_dnr,core_area_um2,31661.4
-fowler_dnr,die_area_um2,33251
+fowler_dnr,cell_area_um2,13112.4
+fowler_dnr,core_area_um2,31653.6
+fowler_dnr,die_area_um2,33243
 fowler_dnr,excepted_endpoints,0
 fowler_dnr,exceptions,1
-fowler_dnr,hold_slack_ns,-0.004179
+fowler_dnr,hold_slack_ns,-0.004107
 fowler_dnr,input_pixels_per_cycle,1
 fowler_dnr,period_ns,0.94118
-fowler_dnr,power_mw,81.4638
-fowler_dnr,setup_slack_ns,0.027506
-fowler_dnr,synth_cells,89726
+fowler_dnr,power_mw,81.5421
+fowler_dnr,setup_slack_ns,0.000413
+fowler_dnr,synth_cells,89666
 fowler_dnr,timed_endpoints,46828
-fowler_dnr,wire_length_um,446033
+fowler_dnr,wire_length_um,444795

@@ -7,52 +7,61 @@ white plane and remosaics it with the colour differences to a 10-bit RGGB
 Bayer stream, one pixel a cycle. It is one flat block on ASAP7 at 1.0625 GHz
 with seven SRAM macros and about 90,000 standard cells.
 
-![Routed layout at commit 35e0b21](runs/final.png)
+![Routed layout of run signoff-2](runs/final.png)
 
-The design is **not signed off**. The first full pass has taken it from the
-frozen RTL to a routed, filled GDS, and `signoff run signoff/fowler_dnr.toml`
-has judged all of it: **SIGNOFF FAIL**, with 22 checks passed, `rtl` failed
-and `ir`, `drc`, `slack`, `clocks` and `electrical` open. `signoff/pending`
-lists every check that fails, with its figure. CI takes the layout through placement.
+The design is **not signed off**. The second pass has rebuilt it from the
+frozen RTL to a routed, filled GDS with a new grid, port buffers and a
+mended clock tree, and `signoff run signoff/fowler_dnr.toml` judged all of
+it (run signoff-2): **SIGNOFF FAIL**, with 25 checks passed and three
+failed by small margins: `slack` (hold -4.1 ps at FF on five pins of one
+macro), `clocks` (one register's clock slew) and `electrical` (slew on one
+net). `signoff/pending` now lists those three with their figures; they were
+not listed when the run was made, which is why it reads FAIL rather than
+OPEN. CI takes the layout through placement.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7bc8f31. Its synthesis has 92,594 cells
-(89,733 once flattened; run synth-3). The outline that 54% utilisation and a
-1.5:1 aspect give is a die of 223.506 x 148.770 um (33,251 um2) around a core
-of 219.186 x 144.450 um. From here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 7bc8f31. The freeze was declared with a
+synthesis of 92,594 cells (89,733 flat) and a die of 223.506 x 148.770 um.
+The synthesis script has changed since, without any RTL change: the level
+register array is mapped to flops before optimisation, so that its flops
+carry the names of the bits they hold (commit 7bedd4d, for the `rtl` check;
+`runs/second_pass.rst`). The frozen RTL now synthesises to 92,538 cells
+(89,673 once flattened; run synth-4), and 54% utilisation at a 1.5:1 aspect
+gives a die of 223.452 x 148.770 um (33,243 um2) around a core of 219.132 x
+144.450 um. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 ## Targets and results
 
 The layout figures come from `make signoff SIGNOFF_ARGS=--record` at commit
-35e0b21 (run signoff-1, `runs/signoff.csv`) on the database that `make final`
-built through runs cts-5, grt-2 and route-2 (`runs/first_pass.rst`), and the
-clock, utilisation and SLVT figures from `scripts/check_targets.tcl` in the
-same make run. "cts-5" and the others are
-rows of the run table in `runs/index.rst`; the worst paths at SS and FF are in
-`runs/worst_paths.rst`.
+e1f05e8 (run signoff-2, `runs/signoff.csv`) on the database that `make final`
+built through runs place-4, cts-6, grt-3 and route-3
+(`runs/second_pass.rst`), and the clock, utilisation and SLVT figures from
+`scripts/check_targets.tcl` in the same make run. The run table is in
+`runs/index.rst`; the worst paths at SS and FF are in `runs/worst_paths.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at least 1.0 input pixel a cycle | 1.0 (24,576 pixels in 24,576 cycles) | sign-off `goals` |
 | bit-exact with the model | every output pixel | 12 of 12 bench runs on the RTL, the synthesised and the final netlist | sign-off `bench`, `gatesim` |
-| core clock at SS | 941.18 ps, 5% OCV, 28 ps uncertainty | +27.5 ps worst setup, extracted | sign-off `slack` |
-| hold, every corner and mode | no negative slack | -4.2 ps at FF on `rst_n` into `rst_in_q`, two endpoints (missed) | sign-off `slack` |
-| size | about 50,000 cells planned; at most 150,000 synthesised | 92,594 cells (89,726 as sign-off counts the flat netlist) | synth-3, sign-off `size` |
-| outline | 1.5:1, 54% utilisation at the start | 223.506 x 148.770 um die, 54.0% at synthesis, 58.4% routed | sign-off `placement`, `scripts/check_targets.tcl` |
-| SLVT share | at most 32% of cells | 3.8% (3,676 of 96,969) | `scripts/check_targets.tcl` |
-| insertion delay at SS | at most 350 ps (`clk`), 420 ps (`ctrl_clk`) | `clk` 319.8 ps latest, 293.8 ps mean; `ctrl_clk` 259.5 ps | `scripts/check_targets.tcl` |
-| core skew at SS | at most 80 ps | 56.5 ps spread of `clk` arrivals over every register and macro | `scripts/check_targets.tcl` |
-| clock-pin slew at TT | at most 60 ps | 115 ps at 25 registers of the ungated branch (missed) | sign-off `clocks` |
+| core clock at SS | 941.18 ps, 5% OCV, 28 ps uncertainty | +0.4 ps worst setup, extracted | sign-off `slack` |
+| hold, every corner and mode | no negative slack | -4.1 ps at FF on five data and address pins of `u_lap_delay.u_lap_delay1` (missed) | sign-off `slack` |
+| size | about 50,000 cells planned; at most 150,000 synthesised | 92,538 cells (89,666 as sign-off counts the flat netlist) | synth-4, sign-off `size` |
+| outline | 1.5:1, 54% utilisation at the start | 223.452 x 148.770 um die, 54.0% at synthesis, 58.5% routed | sign-off `placement`, `scripts/check_targets.tcl` |
+| SLVT share | at most 32% of cells | 3.8% (3,685 of 97,304) | `scripts/check_targets.tcl` |
+| insertion delay at SS | at most 350 ps (`clk`), 420 ps (`ctrl_clk`) | `clk` 341.6 ps latest, 292.7 ps mean; `ctrl_clk` 318.2 ps latest | `scripts/check_targets.tcl` |
+| core skew at SS | at most 80 ps | 79.5 ps spread of `clk` arrivals over every register and macro | `scripts/check_targets.tcl` |
+| clock-pin slew at TT | at most 60 ps | 136.8 ps at one register, `u_csr.ctrl_rst_q` (missed); every other pin within | sign-off `clocks` |
 | routing | M1 to M7, grid on M8 and M9, no violation | 0 router violations, no open or short; LVS clean | sign-off `routing`, `lvs` |
-| DRC | no rule beyond a stock block's | M6.W.2 (102) and V7.M7.EN.1 (11), in the grid's via stacks (missed) | sign-off `drc` |
-| static IR drop at SS | at most 3% on each rail | VDD 3.08% (missed), VSS within | sign-off `ir` |
-| power at SS, workload | not limited | 81.5 mW (macros 30.1 mW, estimates: typical-only SRAM views) | sign-off `power` |
-| scan | full scan, 16 chains, one clock each | 10,932 SDFH flops, all 16 chains shift end to end on the final database | `scripts/scan_sim.sh` |
-| line and branch coverage | at least 90% | 99.9% and 99.4% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% and 95% | sign-off `mutants` |
-| equivalence | final netlist against synthesis and RTL | `equiv` passes; `rtl` finds 20 registers that differ (failed, not yet explained) | sign-off `equiv`, `rtl` |
+| DRC | no rule beyond a stock block's | none (69 windows of 345 drawn) | sign-off `drc` |
+| static IR drop at SS | at most 3% on each rail | VDD 2.10% (13.3 mV), VSS 1.63% | sign-off `ir` |
+| slew, capacitance, fanout | Liberty limits | slew 0.364 ns at FF against 0.32 on 20 pins of one net in `u_filter_fine.g_unit[7].u_weight` (missed) | sign-off `electrical` |
+| power at SS, workload | not limited | 81.5 mW (estimate: typical-only SRAM views) | sign-off `power` |
+| scan | full scan, 16 chains, one clock each | all 16 chains shift end to end on the final database | `scripts/scan_sim.sh` |
+| line and branch coverage | at least 90% | pass (99.9% and 99.4% in run signoff-1) | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | pass; 4 survivors analysed in `doc/verification.rst` | sign-off `mutants` |
+| equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass | sign-off `equiv`, `rtl` |
 
 ## What is closed and what is open
 
@@ -64,30 +73,31 @@ Closed at this commit:
 - The RTL (frozen), and the self-checking testbench with twelve runs (`tb/`);
   coverage and mutants run in CI.
 - Constraints for the `func` and `shift` modes (`constraints/`), and the flow
-  from synthesis to GDS (`flow/`): floorplan, grid, scan, placement, clock
-  trees with cloned clock gates, global and detailed routing, an ECO stage,
-  fill and the GDS stream.
+  from synthesis to GDS (`flow/`): floorplan, grid, scan, placement with
+  port buffers, clock trees with cloned clock gates and the ungated
+  registers moved onto gate leaves, global and detailed routing, fill and
+  the GDS stream.
+- From the first pass: `rtl` (register names), `drc` (grid via stacks), `ir`
+  (denser mesh), the ten unbuffered ports, the scan-enable slew, the clock
+  slew on the ungated branch of `clk`, and the hold miss on `rst_n`.
 - The project's own checks: the four-state reset simulation, the scan shift
   simulation through all 16 chains (on the final database too), the
   floorplan check, and the clock, utilisation and SLVT check.
 
 Open:
-- `rtl`: the check finds 20 registers fed from bits 23:18 of `LEVEL0`
-  whose next state differs from its reading of the RTL, while `equiv`
-  against the synthesised netlist and every gate-level bench run pass. The
-  cause is not found yet. It was not listed when the recorded run was made,
-  which is why that run reads FAIL rather than OPEN.
-- DRC: the grid's via stacks from the M5 straps up to the M8 straps leave M6
-  pads 1.536 um tall (limit 0.64) and short V7 enclosures. The next pass
-  gives the grid M6 and M7 straps, which means a new placement and route.
-- Static IR drop on VDD is 3.08% against 3%, at the south-west fine line
-  macro.
-- Clock-pin slew at TT reaches 115 ps on the long leaves of the ungated
-  branch, the scan enable into four clock-gate clones is 4 ps over its slew
-  limit, ten ports meet logic with no buffer, and `rst_n` misses hold by
-  4.2 ps at FF. `flow/eco.tcl` (`make eco`) answers all four on the routed
-  database, but its full reroute has not yet run to completion in the flow,
-  so `make final` still reads the routed database directly.
+- `slack`: hold -4.1 ps at FF on five pins of `u_lap_delay.u_lap_delay1`,
+  whose clock arrives 30 to 40 ps after the register mean; setup meets by
+  0.4 ps.
+- `clocks`: the clock slew of `u_csr.ctrl_rst_q`, the one `ctrl_clk`
+  register on a long leaf, is 136.8 ps at TT.
+- `electrical`: one net of the fine filter's weight arithmetic reaches
+  0.364 ns of slew at FF.
+- `flow/eco.tcl` (`make eco`, not in `make final`) answers all three on the
+  routed database (slew repair on the extracted wires, a buffer at each clock
+  pin over 80 ps at SS, hold buffers, SLVT twins on near-critical paths) and
+  then routes the block again; it has not yet been through a sign-off run.
+- The clock skew target is met by 0.5 ps; the same delay-line macro sets the
+  latest arrival.
 - The hand-off views (LEF, Liberty at each corner) are not built yet.
 - Four mutants survive; `doc/verification.rst` gives each one's analysis.
 - LEVELS stays at 3 although an estimate puts LEVELS = 2 about 7% nearer the
