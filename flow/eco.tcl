@@ -139,17 +139,19 @@ puts "eco: $clock_buffers clock pins buffered"
 # Endpoints within 3 ps of a hold miss at FF get a BUFx2 between them and their net, placed by their driver, unless
 # their setup slack at SS is under 30 ps. In the second pass five data pins of one delay-line macro missed by up to
 # 4.1 ps; a BUFx2 adds more than twice that at FF.
+# The endpoints are gathered before any other timing query, which would free the paths that STA has handed out (a
+# trial stopped on an assertion in STA).
 set hold_buffers 0
-set hold_pins {}
+set hold_candidates {}
 foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max 3.0] {
-    set pin [[$path_end path] pin]
-    set name [get_full_name $pin]
-    if {$name in $hold_pins} continue
-    set setup [get_property $pin slack_max]
+    dict set hold_candidates [get_full_name [[$path_end path] pin]] [expr {1e12 * [$path_end slack]}]
+}
+set hold_pins {}
+dict for {name slack} $hold_candidates {
+    set setup [get_property [get_pins $name] slack_max]
     if {$setup < 30.0} {
-        puts [format "eco: %s misses hold by %.1f ps but has %.1f ps of setup; left alone" $name \
-            [expr {-1e12 * [$path_end slack]}] $setup]
+        puts [format "eco: %s is %.1f ps from a hold miss but has %.1f ps of setup; left alone" $name $slack $setup]
         continue
     }
     lappend hold_pins $name
@@ -179,8 +181,7 @@ global_connect
 # Every LVT cell on a path within 10 ps of a setup miss at SS becomes its SLVT twin, which has the same footprint and
 # pins, so the wires stay as they are. In the second pass the worst setup path (a stream width register into the
 # address of the colour-difference line) met by 0.4 ps, and the reroute below moves each path by a few ps.
-# The swaps come last, after every timing query: in a trial, STA stopped on an assertion in the first query after a
-# swap with both scenes loaded. The cells are gathered first and swapped after.
+# The swaps come last, after every timing query, and the cells are gathered before the first swap.
 set near_critical {}
 foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max 10.0] {
