@@ -107,8 +107,9 @@ slack                          setup +0.4 ps (SS); hold -4.1 ps (FF), 5 of 23,34
                                endpoints, all on ``u_lap_delay.u_lap_delay1``
 clocks                         clock-pin slew 136.8 ps at TT on
                                ``u_csr.ctrl_rst_q`` (limit 60), 1 of 10,932 pins
-electrical                     slew 0.364 ns at FF (limit 0.32) on 20 pins of one
-                               net in ``u_filter_fine.g_unit[7].u_weight``
+electrical                     slew up to 0.364 ns at FF (limit 0.32) on 20 pins,
+                               17 in ``u_filter_fine.g_unit[7].u_weight`` and 3
+                               in ``u_filter_coarse.g_unit[5].u_weight``
 ============================== ==================================================
 
 The three failures were not on the pending list when the run was made, which
@@ -133,11 +134,16 @@ which the move of slow ungated registers does not cover, since it looks at
 ECO stage
 ---------
 
-``flow/eco.tcl`` now answers what this run left, on the routed database with
-the platform's extraction: slew repair on the extracted wires, a ``BUFx4``
+``flow/eco.tcl`` now answers two of the three misses of this run, on the
+routed database with the platform's extraction: a ``BUFx4``
 beside each register whose clock slew exceeds 80 ps at SS (it finds
 ``u_csr.ctrl_rst_q``, 140.6 ps), a ``BUFx2`` on each endpoint within 3 ps of
 a hold miss at FF that has at least 30 ps of setup, and SLVT twins for the
 cells of every path within 10 ps of a setup miss. The swaps come after every
-timing query, since in a trial STA stopped on an assertion in the first query
-after a swap. The block is then routed again from a fresh global route.
+timing query, and the hold endpoints are gathered before the setup query,
+since in two trials STA stopped on an assertion when a query ran while it had
+paths handed out. The block is then routed again from a fresh global route.
+Its slew repair does not answer the third miss: with the extracted SPEF read,
+``repair_design`` has no estimate of its own (EST-0027) and judges wires by
+wire load models, so it found three nets of its own and not the 20 pins that
+sign-off reports; those need buffers placed by the extracted slews.

@@ -56,7 +56,7 @@ built through runs place-4, cts-6, grt-3 and route-3
 | routing | M1 to M7, grid on M8 and M9, no violation | 0 router violations, no open or short; LVS clean | sign-off `routing`, `lvs` |
 | DRC | no rule beyond a stock block's | none (69 windows of 345 drawn) | sign-off `drc` |
 | static IR drop at SS | at most 3% on each rail | VDD 2.10% (13.3 mV), VSS 1.63% | sign-off `ir` |
-| slew, capacitance, fanout | Liberty limits | slew 0.364 ns at FF against 0.32 on 20 pins of one net in `u_filter_fine.g_unit[7].u_weight` (missed) | sign-off `electrical` |
+| slew, capacitance, fanout | Liberty limits | slew up to 0.364 ns at FF against 0.32 on 20 pins of two weight units, 17 of them in `u_filter_fine.g_unit[7].u_weight` (missed) | sign-off `electrical` |
 | power at SS, workload | not limited | 81.5 mW (estimate: typical-only SRAM views) | sign-off `power` |
 | scan | full scan, 16 chains, one clock each | all 16 chains shift end to end on the final database | `scripts/scan_sim.sh` |
 | line and branch coverage | at least 90% | pass (99.9% and 99.4% in run signoff-1) | sign-off `coverage` |
@@ -90,12 +90,15 @@ Open:
   0.4 ps.
 - `clocks`: the clock slew of `u_csr.ctrl_rst_q`, the one `ctrl_clk`
   register on a long leaf, is 136.8 ps at TT.
-- `electrical`: one net of the fine filter's weight arithmetic reaches
-  0.364 ns of slew at FF.
-- `flow/eco.tcl` (`make eco`, not in `make final`) answers all three on the
-  routed database (slew repair on the extracted wires, a buffer at each clock
-  pin over 80 ps at SS, hold buffers, SLVT twins on near-critical paths) and
-  then routes the block again; it has not yet been through a sign-off run.
+- `electrical`: the weight arithmetic of one fine weight unit reaches
+  0.364 ns of slew at FF on 17 pins, and that of one coarse unit 0.6 ps over
+  the limit on three.
+- `flow/eco.tcl` (`make eco`, not in `make final`) answers the first two on
+  the routed database (a buffer at each clock pin over 80 ps at SS, hold
+  buffers, SLVT twins on near-critical paths) and then routes the block
+  again; it has not yet been through a sign-off run. Its slew repair does
+  not see the third: with the extracted wires read from SPEF, the resizer
+  judges slew by wire load models.
 - The clock skew target is met by 0.5 ps; the same delay-line macro sets the
   latest arrival.
 - The hand-off views (LEF, Liberty at each corner) are not built yet.
