@@ -99,10 +99,11 @@ global_connect
 puts "eco: $count port buffers"
 
 # SLEW
-# Slew and capacitance are repaired on the extracted wires. Timing repair is left out here: with the extracted
-# parasitics read from SPEF the resizer has no estimate of its own and times wires as zero (EST-0027), which made up
-# 2,118 hold misses that sign-off does not see. The design repair does its work all the same (in the second pass, a
-# net of the fine filter's weight arithmetic reached 0.364 ns at FF against 0.32).
+# Timing repair is left out here: with the extracted parasitics read from SPEF the resizer has no estimate of its own
+# and times wires as zero (EST-0027), which made up 2,118 hold misses that sign-off does not see. For the same reason
+# this design repair judges slew by wire load models, not by the extracted wires: on the signoff-2 database it found
+# three nets of its own and none of the 20 pins over the limit that sign-off reported. Those still need buffers placed
+# by the extracted slews.
 repair_design -slew_margin 10 -cap_margin 10
 
 proc pin_of {iterm} {
