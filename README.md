@@ -14,8 +14,8 @@ frozen RTL to a routed, filled GDS with a new grid, port buffers and a
 mended clock tree, and `signoff run signoff/fowler_dnr.toml` judged all of
 it (run signoff-2): **SIGNOFF FAIL**, with 25 checks passed and three
 failed by small margins: `slack` (hold -4.1 ps at FF on five pins of one
-macro), `clocks` (one register's clock slew) and `electrical` (slew on one
-net). `signoff/pending` now lists those three with their figures; they were
+macro), `clocks` (one register's clock slew) and `electrical` (slew in two
+weight units). `signoff/pending` now lists those three with their figures; they were
 not listed when the run was made, which is why it reads FAIL rather than
 OPEN. CI takes the layout through placement.
 
@@ -133,7 +133,7 @@ It runs `signoff run signoff/fowler_dnr.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check
 `scripts/reset_sim.sh`, the flow through placement, `signoff run --early` on
 the placed database, `scripts/check_floorplan.tcl` and the scan shift
-simulation through all 16 chains, `scripts/scan_sim.sh`. It takes 40 to 55
+simulation through all 16 chains, `scripts/scan_sim.sh`. It takes 35 to 55
 minutes, most of it in global placement.
 
     make signoff
