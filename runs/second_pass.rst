@@ -147,3 +147,35 @@ Its slew repair does not answer the third miss: with the extracted SPEF read,
 ``repair_design`` has no estimate of its own (EST-0027) and judges wires by
 wire load models, so it found three nets of its own and not the 20 pins that
 sign-off reports; those need buffers placed by the extracted slews.
+
+ECO trial
+---------
+
+The ECO stage of commit 8aa3c74 ran once on a copy of the route-3 database in
+a side folder (``build/flow_eco``, eight threads), followed by the final
+stage's fill and ``signoff run --only slack,clocks,electrical,routing,equiv``
+on its result (not recorded, not part of ``make final``). It buffered the
+clock pin of ``u_csr.ctrl_rst_q`` (140.6 ps at SS), added 137 hold buffers
+and swapped 39 cells to SLVT; detailed routing took 42 minutes and converged
+to no violation. The script was edited while the run was going, and OpenROAD,
+which reads its script as it goes, stopped with an error after the database
+had been written; scripts must not be edited while a stage runs.
+
+====================== ============================================================
+check                  result of the trial
+====================== ============================================================
+equiv, routing         pass
+electrical             no pin over its limit (the reroute, not the slew repair)
+slack                  setup +31.1 ps at SS; hold -11.5 ps at FF on ``ctrl_rst_n``
+                       into ``u_csr.ctrl_rst_q``, -1.9 ps on a data pin of
+                       ``u_lap_delay.u_lap_delay1``, 3 endpoints in all
+clocks                 clock-pin slew within 60 ps at TT; port skew of
+                       ``ctrl_clk`` 95.5 ps against 94.1, at ``u_csr.ctrl_rst_q``
+====================== ============================================================
+
+So the clock-pin buffer cured the slew but made the register, already the
+latest of ``ctrl_clk`` (351.5 ps against a mean of 256), later still, which
+broke the port skew and the reset input's hold. The next round puts that
+buffer on the leaf net's route midway, or moves the register to a nearer
+leaf, and makes the macro's clock arrive with the registers, which answers
+the remaining hold misses at the macro and the skew margin together.
