@@ -165,7 +165,8 @@ had been written; scripts must not be edited while a stage runs.
 check                  result of the trial
 ====================== ============================================================
 equiv, routing         pass
-electrical             no pin over its limit (the reroute, not the slew repair)
+electrical             no pin over its limit (from the reroute or the SLVT
+                       swaps, which touched the same weight unit; not shown which)
 slack                  setup +31.1 ps at SS; hold -11.5 ps at FF on ``ctrl_rst_n``
                        into ``u_csr.ctrl_rst_q``, -1.9 ps on a data pin of
                        ``u_lap_delay.u_lap_delay1``, 3 endpoints in all
