@@ -96,9 +96,12 @@ Open:
 - `flow/eco.tcl` (`make eco`, not in `make final`) answers the first two on
   the routed database (a buffer at each clock pin over 80 ps at SS, hold
   buffers, SLVT twins on near-critical paths) and then routes the block
-  again; it has not yet been through a sign-off run. Its slew repair does
-  not see the third: with the extracted wires read from SPEF, the resizer
-  judges slew by wire load models.
+  again. Its slew repair does not see the third: with the extracted wires
+  read from SPEF, the resizer judges slew by wire load models. One trial on
+  a copy of the routed database (`runs/second_pass.rst`, not recorded) left
+  no slew miss and +31.1 ps of setup, but its buffer made `ctrl_rst_q`'s
+  clock later still, so the `ctrl_clk` port skew (95.5 ps against 94.1) and
+  the reset input's hold (-11.5 ps) failed there.
 - The clock skew target is met by 0.5 ps; the same delay-line macro sets the
   latest arrival.
 - The hand-off views (LEF, Liberty at each corner) are not built yet.
