@@ -84,3 +84,9 @@ load_ff = 10
 figure = "input_pixels_per_cycle"  # workload run, back-to-back frames, output ready held high
 value = "bench_input_pixels / bench_input_cycles"
 min = 1.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 223.452 x 148.770 um: 54% utilisation at 1.5:1 from the frozen RTL
+min = 33240
+max = 33250
