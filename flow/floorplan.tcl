@@ -233,15 +233,18 @@ proc middle_span {edge begin end length} {
 
 set stream_in [get_ports {s_axis_*}]
 set stream_out [get_ports {m_axis_*}]
-set control [get_ports {axil_* irq}]
 set clocks [get_ports {clk ctrl_clk}]
-set test_and_reset [get_ports {rst_n ctrl_rst_n scan_en scan_in[*] scan_out[*]}]
+set test_and_reset [get_ports {rst_n scan_en scan_in[*] scan_out[*]}]
+
+# The control reset enters among the AXI4-Lite ports. On the south edge its entry register stood far from every other
+# ctrl_clk sink, at the end of a long leaf, and missed the clock slew limit at TT (136.8 ps against 60).
+set control [get_ports {axil_* irq ctrl_rst_n}]
 
 # Stream ports in the middle of the west and east edges, on M4 and M6
 set_io_pin_constraint -pin_names $stream_in -region left:[middle_span left $core_bottom $core_top 24]
 set_io_pin_constraint -pin_names $stream_out -region right:[middle_span right $core_bottom $core_top 24]
 
-# AXI4-Lite along the north edge between the corner macros, on M5 and M7
+# AXI4-Lite and its reset along the north edge between the corner macros, on M5 and M7
 set north [free_spans top $core_left $core_right]
 set north_begin [lindex $north 0 0]
 set north_end [lindex $north end 1]

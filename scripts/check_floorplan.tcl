@@ -181,9 +181,9 @@ result rows [expr {$short == 0}] "$short rows shorter than 14 um"
 set pin_plan {
     {s_axis_*}                    west  {M4 M6} 1
     {m_axis_*}                    east  {M4 M6} 1
-    {axil_* irq}                  north {M5 M7} 0
+    {axil_* irq ctrl_rst_n}       north {M5 M7} 0
     {clk ctrl_clk}                south {M5 M7} 1
-    {rst_n ctrl_rst_n scan_*}     south {M5 M7} 0
+    {rst_n scan_*}                south {M5 M7} 0
 }
 set grouped {}
 foreach {patterns edge layers middle} $pin_plan {
