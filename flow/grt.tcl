@@ -49,22 +49,22 @@ report_tns -min
 # an incremental route of the nets that it moved.
 set block [ord::get_db_block]
 set start [clock seconds]
-# The scan enable into four clock-gate clones came within 4 ps of the slew limit after extraction in the first pass,
-# so slew and capacitance keep a margin of a tenth.
+# Extracted slews came out up to 14% above these estimates in the second pass (0.364 ns at FF on a select net of a
+# fine weight unit), so slew and capacitance keep a margin of a fifth.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 # Setup repair can take out a buffer that the slew repair put in: in the second pass it left the reciprocal that the
 # fine filter broadcasts to its eight weight units on one 49 fF net, with a slew of 419 ps at its far registers. Slew
 # and capacitance are repaired once more at the end.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 puts "grt: repair took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells added"

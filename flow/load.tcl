@@ -40,6 +40,11 @@ proc read_constraints {} {
     if {[regexp -line {^\[WARNING[^\n]*} $log warning]} {
         error "constraints: $warning"
     }
+
+    # Design rules of the flow alone
+    # A 48-load select net in a fine weight unit came out of design repair under its slew limit on estimates, and
+    # reached 0.364 ns at FF once extracted. A fanout limit splits such nets into trees by location.
+    set_max_fanout 20 [current_design]
 }
 
 proc check_constraints {} {

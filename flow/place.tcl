@@ -6,7 +6,10 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # GLOBAL PLACEMENT
+# Synthesis buffers are taken out first, as timing-driven placement would otherwise take them out one at a time in
+# each of its design repairs: that took 15 of the stage's 18 minutes. Design repair buffers the nets again by location.
 set start [clock seconds]
+remove_buffers
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
@@ -36,7 +39,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set start [clock seconds]
 estimate_parasitics -placement
 set_dont_use {*_ASAP7_75t_SL}
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_SL DFFLQ*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_SL
               DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
