@@ -271,22 +271,32 @@ foreach group [split_sinks $slow_sinks 8 [ord::microns_to_dbu 15.0]] {
 
 # A branch buffer whose registers have all moved drives nothing, and the router stops on a pin that no guide visits
 # (DRT-0222), so it goes, and so does any buffer above it that is left with no load.
-set dropped 0
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_*_clk_regs [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-            odb::dbNet_destroy $output
+proc remove_idle_buffers {patterns} {
+    set block [ord::get_db_block]
+    set dropped 0
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            set match 0
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} { set match 1 }
+            }
+            if {!$match} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            incr dropped
         }
-        incr removed
-        incr dropped
     }
+    return $dropped
 }
+
+set dropped [remove_idle_buffers {clkbuf_*_clk_regs delaybuf_*}]
 global_connect
 puts "cts: $moved ungated registers in $group_count groups moved to the clock-gate leaves, $dropped idle buffers removed"
 estimate_parasitics -placement
@@ -404,8 +414,11 @@ puts [format "cts: clk mean %.1f ps, ctrl_clk mean %.1f ps, %d stages of %.1f ps
     $clk_mean $ctrl_mean $stages $stage_delay]
 
 # MACRO CLOCK BALANCE
-# Each macro whose clock arrives more than half a stage before the mean register arrival of clk at SS gets one more
-# buffer between its chain and its pin, and the tree is timed again, until none does.
+# Each macro is brought to within half a stage of the mean register arrival of clk at SS. An early macro gets one more
+# buffer between its chain and its pin. A late one first loses a buffer that an earlier round added, and otherwise its
+# chain moves up one level of the tree, to the net that feeds the buffer of its present leaf. In the second pass a
+# macro hung on a leaf of the ungated branch arrived 30 to 40 ps after the mean, and set the latest arrival, the skew
+# and five hold misses at FF. The tree is timed again after each round.
 proc register_mean {clock} {
     set macro_masters [::clock_latency::macros]
     set values {}
@@ -421,37 +434,82 @@ proc pin_arrival {pin} {
     return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 
+# The net ahead of the clock buffer that drives a net, or none at a port, a clock gate or an inverter
+proc feed_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set input [[$inst findITerm A] getNet]
+        return [expr {$input eq "NULL" ? "" : $input}]
+    }
+    return ""
+}
+
 estimate_parasitics -placement
 set target [register_mean clk]
+set half_stage 12.0
 set added 0
+set bypassed 0
+set raised 0
 for {set round 1} {$round <= 8} {incr round} {
-    set late 0
+    set changed 0
     foreach entry $macro_chains {
         lassign $entry pin first x y
         set arrival [pin_arrival $pin]
-        if {$arrival >= $target - 12.0} continue
-        incr late
-        incr added
-        set previous [$pin getNet]
-        set stage [odb::dbInst_create $block $macro_buffer clkbuf_macro_stage_$added]
-        set net [odb::dbNet_create $block clknet_macro_stage_$added]
-        $net setSigType CLOCK
-        $pin disconnect
-        [$stage findITerm A] connect $previous
-        [$stage findITerm Y] connect $net
-        $pin connect $net
-        $stage setLocation $x $y
-        $stage setPlacementStatus PLACED
+        if {$arrival < $target - $half_stage} {
+            incr changed
+            incr added
+            set previous [$pin getNet]
+            set stage [odb::dbInst_create $block $macro_buffer clkbuf_macro_stage_$added]
+            set net [odb::dbNet_create $block clknet_macro_stage_$added]
+            $net setSigType CLOCK
+            $pin disconnect
+            [$stage findITerm A] connect $previous
+            [$stage findITerm Y] connect $net
+            $pin connect $net
+            $stage setLocation $x $y
+            $stage setPlacementStatus PLACED
+        } elseif {$arrival > $target + $half_stage} {
+            set driver ""
+            foreach iterm [[$pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver ne "" && [string match clkbuf_macro_stage_* [$driver getName]]} {
+                bypass_buffer $driver
+                incr bypassed
+                incr changed
+                continue
+            }
+            set leaf [[$first findITerm A] getNet]
+            set upper [feed_net $leaf]
+            if {$upper eq "" || [clock_source $upper] ne "clk"} {
+                puts "cts: [[$pin getInst] getName] is late and its leaf [$leaf getName] has no clock buffer above it"
+                continue
+            }
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $upper
+            incr raised
+            incr changed
+        }
     }
-    if {!$late} break
+    if {!$changed} break
     estimate_parasitics -placement
 }
 foreach entry $macro_chains {
     lassign $entry pin first x y
-    puts [format "cts: %s clock at %.1f ps against a register mean of %.1f ps" [[$pin getInst] getName] \
-        [pin_arrival $pin] $target]
+    puts [format "cts: %s clock at %.1f ps against a register mean of %.1f ps, fed from %s" \
+        [[$pin getInst] getName] [pin_arrival $pin] $target [[[$first findITerm A] getNet] getName]]
 }
-puts "cts: $added buffers added to the macro clock chains"
+puts "cts: macro clock chains got $added buffers, lost $bypassed and rose $raised levels"
+# A leaf that a raised macro was the last load of
+set dropped [remove_idle_buffers {clkbuf_* delaybuf_*}]
+puts "cts: $dropped idle clock buffers removed after the macro balance"
+global_connect
 
 # Each moved group's chain gets one more buffer between it and its registers while its first register arrives more than
 # half a stage before the register mean.
@@ -509,8 +567,8 @@ report_tns -min
 # Setup is repaired first, at the slow scene where it binds, and hold then at both scenes. scan_en is free in the
 # flow's timing, so the shift paths are repaired for hold too.
 set start [clock seconds]
-repair_design
-repair_timing -setup -setup_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 15
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
