@@ -98,14 +98,6 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "eco: $count port buffers"
 
-# SLEW
-# Timing repair is left out here: with the extracted parasitics read from SPEF the resizer has no estimate of its own
-# and times wires as zero (EST-0027), which made up 2,118 hold misses that sign-off does not see. For the same reason
-# this design repair judges slew by wire load models, not by the extracted wires: on the signoff-2 database it found
-# three nets of its own and none of the 20 pins over the limit that sign-off reported. Those still need buffers placed
-# by the extracted slews.
-repair_design -slew_margin 10 -cap_margin 10
-
 proc pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -114,6 +106,47 @@ proc place_near {inst} {
     lassign [$inst getLocation] x y
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# SLEW
+# Judged on the extracted wires, at both scenes. A net with a load pin over nine tenths of its limit gets a BUFx6f at
+# the middle of its loads, so that the driver sees one short wire and the loads a strong edge. Design repair is not
+# used here: with parasitics read from SPEF it judges wires by wire load models (EST-0027), and on the signoff-2
+# database it found none of the 20 pins that sign-off reported.
+set slew_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [pin_of $iterm]
+        set limit [get_property $pin slew_limit_max]
+        if {$limit eq "" || $limit <= 0} continue
+        if {[get_property $pin slew_max] > 0.9 * $limit} {
+            dict set slew_nets [$net getName] [format "%.1f of %.1f ps" [get_property $pin slew_max] $limit]
+            break
+        }
+    }
+}
+set slew_buffers 0
+dict for {name figure} $slew_nets {
+    set net [$block findNet $name]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads [pin_of $iterm]
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]
+    incr slew_buffers
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts "eco: net $name, load slew $figure, buffered at its [llength $loads] loads"
+}
+puts "eco: $slew_buffers slew buffers"
 
 # CLOCK PINS
 # A register whose clock arrives with a slew over 80 ps at SS (sign-off allows 60 at TT, which is about 75 at SS) gets
@@ -179,13 +212,14 @@ puts "eco: $hold_buffers hold buffers"
 global_connect
 
 # SETUP
-# Every LVT cell on a path within 10 ps of a setup miss at SS becomes its SLVT twin, which has the same footprint and
-# pins, so the wires stay as they are. In the second pass the worst setup path (a stream width register into the
-# address of the colour-difference line) met by 0.4 ps, and the reroute below moves each path by a few ps.
+# Every LVT cell on a path within 15 ps of a setup miss at SS becomes its SLVT twin, which has the same footprint and
+# pins, so the wires stay as they are and the margin of 10 ps that the block keeps is reached without a reroute. In
+# the second pass the worst setup path (a stream width register into the address of the colour-difference line) met
+# by 0.4 ps.
 # The swaps come last, after every timing query, and the cells are gathered before the first swap.
 set near_critical {}
 foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max 10.0] {
+                      -slack_max 15.0] {
     foreach pin [[$path_end path] pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} continue
@@ -202,17 +236,41 @@ foreach name [dict keys $near_critical] {
     $inst swapMaster $twin
     incr swapped
 }
-puts "eco: $swapped cells swapped to SLVT on paths within 10 ps of a setup miss"
+puts "eco: $swapped cells swapped to SLVT on paths within 15 ps of a setup miss"
 
 # LEGALISATION
-# Cells that stand as they stood are locked, so that only new and resized cells move.
+# Cells that stand as they stood are locked, so that only new and resized cells move. A swap to a twin of the same
+# footprint leaves the cell where it stood.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
+    if {![dict exists $before $name]} {
         lappend changed $inst
+        continue
+    }
+    lassign [dict get $before $name] location master
+    if {$location ne [$inst getLocation] || [[[ord::get_db] findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells new, moved or resized"
+
+# PASS-THROUGH
+# With no cell new or moved, the routed wires stand as they are, and the database goes on to the final stage unrouted
+# again.
+if {![llength $changed]} {
+    puts "eco: nothing to place or route; the routed database passes through with $swapped threshold swaps"
+    set handle [open $reports/eco_summary.txt w]
+    puts $handle "port buffers $count, slew buffers $slew_buffers, clock-pin buffers $clock_buffers, hold buffers $hold_buffers, SLVT swaps $swapped"
+    puts $handle "no cell new or moved: the routed wires pass through unchanged"
+    close $handle
+    write_db $flow_dir/eco.odb
+    exit
+}
+
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
@@ -226,22 +284,41 @@ check_placement -verbose
 # ROUTING
 # An incremental route of the changed nets alone left 2.4 million violations after the router's first pass, so every
 # signal and clock wire is taken up and the block is routed again from a fresh global route, as in the route stages.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+# A pin that the router finds no access point for (DRT-1231) or that no guide visits (DRT-0222) stops it; the wires
+# of the nets named are then taken up with the rest and the route is run once more from a fresh global route.
+proc take_up_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
+    return $count
 }
-puts "eco: [llength $changed] cells new, moved or resized; $rerouted nets routed again"
+
+set rerouted [take_up_wires]
+puts "eco: $rerouted nets routed again"
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
 set start [clock seconds]
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s"
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} break
+    if {$attempt > 1 || ![regexp {DRT-(1231|0222)} $message]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    puts "eco: detailed routing stopped ($message); the wires are taken up and the block is routed again"
+    take_up_wires
+    global_route -congestion_report_file $reports/eco_congestion_retry.rpt -allow_congestion -verbose
+}
+puts "eco: detailed routing took [expr {[clock seconds] - $start}] s in $attempt attempts"
 check_antennas -report_file $reports/eco_antenna.txt
 
+set handle [open $reports/eco_summary.txt w]
+puts $handle "port buffers $count, slew buffers $slew_buffers, clock-pin buffers $clock_buffers, hold buffers $hold_buffers, SLVT swaps $swapped"
+puts $handle "[llength $changed] cells new, moved or resized; $rerouted nets routed again in $attempt attempts"
+close $handle
 write_db $flow_dir/eco.odb

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 prepare_design
 
 # FILL
