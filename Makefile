@@ -21,12 +21,13 @@ export FLOW_HOME FLOW_DIR LIB_DIR SDC_FILE DESIGN_TOP
 export RTL_FILES := $(RTL_FILES)
 
 OPENROAD := openroad -no_init -exit
+TIMED := bash scripts/timed.sh
 LIBERTY_FAMILIES := AO INVBUF OA SEQ SIMPLE
 LIBERTY_FLAVOURS := LVT SLVT
 LIBERTY_CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final signoff ci-flow ci clean tools
+.PHONY: synth floorplan place cts grt route eco final signoff ci-checks ci-flow ci clean tools
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -56,34 +57,34 @@ $(LIB_DIR)/.unpacked:
 # STAGES
 $(FLOW_DIR)/synth.v: flow/synth.tcl $(RTL_FILES) $(DESIGN_DEPENDENCY) $(LIB_DIR)/.unpacked
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	yosys -q -l $(FLOW_DIR)/logs/synth.log -c flow/synth.tcl
+	$(TIMED) synth yosys -q -l $(FLOW_DIR)/logs/synth.log -c flow/synth.tcl
 
 $(FLOW_DIR)/floorplan.odb: flow/floorplan.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/synth.v
-	$(OPENROAD) -log $(FLOW_DIR)/logs/floorplan.log flow/floorplan.tcl
+	$(TIMED) floorplan $(OPENROAD) -log $(FLOW_DIR)/logs/floorplan.log flow/floorplan.tcl
 
 $(FLOW_DIR)/pdn.odb: flow/pdn.tcl flow/load.tcl $(FLOW_DIR)/floorplan.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/pdn.log flow/pdn.tcl
+	$(TIMED) pdn $(OPENROAD) -log $(FLOW_DIR)/logs/pdn.log flow/pdn.tcl
 
 $(FLOW_DIR)/scan.odb: flow/scan.tcl flow/load.tcl $(FLOW_DIR)/pdn.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/scan.log flow/scan.tcl
+	$(TIMED) scan $(OPENROAD) -log $(FLOW_DIR)/logs/scan.log flow/scan.tcl
 
 $(FLOW_DIR)/place.odb: flow/place.tcl flow/scan.tcl flow/load.tcl $(SDC_FILE) $(FLOW_DIR)/scan.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl
+	$(TIMED) place $(OPENROAD) -log $(FLOW_DIR)/logs/place.log flow/place.tcl
 
 $(FLOW_DIR)/cts.odb: flow/cts.tcl flow/clock_latency.tcl flow/clone_gates.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/place.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
+	$(TIMED) cts $(OPENROAD) -log $(FLOW_DIR)/logs/cts.log flow/cts.tcl
 
 $(FLOW_DIR)/grt.odb: flow/grt.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/cts.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl
+	$(TIMED) grt $(OPENROAD) -log $(FLOW_DIR)/logs/grt.log flow/grt.tcl
 
 $(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
+	$(TIMED) route $(OPENROAD) -log $(FLOW_DIR)/logs/route.log flow/route.tcl
 
 $(FLOW_DIR)/eco.odb: flow/eco.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/route.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl
+	$(TIMED) eco $(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl
 
-$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/route.odb
-	$(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco.odb
+	$(TIMED) final $(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
 
 # GDS
 # The cells' layouts are merged as instances, with the platform's layer map in its KLayout technology. The fakeram
@@ -113,15 +114,19 @@ $(FLOW_DIR)/reports/final.png: flow/picture.tcl $(FLOW_DIR)/final.odb
 	  flow/picture.tcl
 
 # CI
+# The RTL checks and the layout through placement don't depend on each other, so they run side by side, each target's
+# output kept together. Every step prints its time.
+ci-checks:
+	$(TIMED) rtl-checks signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(TIMED) reset-sim bash scripts/reset_sim.sh
+
 ci-flow: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff_early
+	$(TIMED) early-signoff signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff_early
+	$(TIMED) floorplan-check $(OPENROAD) scripts/check_floorplan.tcl
+	$(TIMED) scan-sim bash scripts/scan_sim.sh $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/scan_chains.txt
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	bash scripts/reset_sim.sh
-	$(MAKE) ci-flow
-	$(OPENROAD) scripts/check_floorplan.tcl
-	bash scripts/scan_sim.sh $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/scan_chains.txt
+	$(TIMED) ci $(MAKE) -j2 --output-sync=target ci-checks ci-flow
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command over all of it, then the project's own checks.

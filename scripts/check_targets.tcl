@@ -91,10 +91,15 @@ foreach clock {clk ctrl_clk} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set limit [dict get $limits $clock]
     result clock_insertion_$clock [expr {$high <= $limit}] \
-        [format "%.1f ps latest, %.1f ps mean, %.1f ps earliest over %d pins" $high $mean $low [llength $values]] \
+        [format "%.1f ps latest, %.1f ps mean, %.1f ps earliest over %d pins, margin %.1f ps" $high $mean $low \
+            [llength $values] [expr {$limit - $high}]] \
         [format "at most %.0f ps" $limit]
+    set spread [expr {$high - $low}]
     if {$clock eq "clk"} {
-        result clock_skew_clk [expr {$high - $low <= 80.0}] [format "%.1f ps" [expr {$high - $low}]] "at most 80 ps"
+        result clock_skew_clk [expr {$spread <= 80.0}] [format "%.1f ps, margin %.1f ps" $spread [expr {80.0 - $spread}]] \
+            "at most 80 ps"
+    } else {
+        puts [format "check_targets: %s spread %.1f ps (no target of its own)" $clock $spread]
     }
 }
 
