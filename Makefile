@@ -129,16 +129,52 @@ ci:
 	$(TIMED) ci $(MAKE) -j2 --output-sync=target ci-checks ci-flow
 
 # SIGN-OFF
-# Every result from the RTL to the GDS, the sign-off command over all of it, then the project's own checks.
+# Every result from the RTL to the GDS, the sign-off command over all of it, the hand-off views, then the project's
+# own checks.
 # SIGNOFF_ARGS may add --record.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	bash scripts/reset_sim.sh || status=1; \
-	$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	bash scripts/scan_sim.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains.txt || status=1; \
-	$(OPENROAD) scripts/check_targets.tcl || status=1; \
+	$(TIMED) signoff signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(TIMED) views $(MAKE) views || status=1; \
+	$(TIMED) reset-sim bash scripts/reset_sim.sh || status=1; \
+	$(TIMED) floorplan-check $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(TIMED) scan-sim bash scripts/scan_sim.sh $(FLOW_DIR)/final.odb $(FLOW_DIR)/reports/scan_chains.txt || status=1; \
+	$(TIMED) targets $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	$(TIMED) broadcast $(OPENROAD) scripts/report_broadcast.tcl || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR) $(LIB_DIR) build/signoff_ci build/signoff_early build/reset_sim build/scan_sim
+
+# VIEWS
+# The hand-off views come from the final database and are made again on every call. No stage file is a prerequisite,
+# because make would remake a stage that looks out of date instead of only reading it. They are built in views.new,
+# which becomes views once every view has been read back. VIEWS_SPEF_DIR holds the sign-off's extraction.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_SPEF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW := VIEWS_DIR=$(VIEWS_DIR).new VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	VIEW_MODES="$(VIEW_MODES)" $(OPENROAD)
+
+.PHONY: views
+views:
+	test -f $(FLOW_DIR)/final.odb -a -f $(FLOW_DIR)/final.gds
+	rm -rf $(VIEWS_DIR) $(VIEWS_DIR).new
+	mkdir -p $(VIEWS_DIR).new $(FLOW_DIR)/logs
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR).new/$(DESIGN_TOP).gds
+	VIEW_STEP=layout $(VIEW) -log $(FLOW_DIR)/logs/views_layout.log flow/views.tcl
+	VIEW_STEP=parasitics $(VIEW) -log $(FLOW_DIR)/logs/views_parasitics.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_STEP=sdc VIEW_CORNER=$$corner $(VIEW) -log $(FLOW_DIR)/logs/views_sdc_$$corner.log flow/views.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_STEP=liberty VIEW_CORNER=$$corner $(VIEW) -log $(FLOW_DIR)/logs/views_liberty_$$corner.log flow/views.tcl \
+	    || exit 1; \
+	done
+	VIEW_STEP=check_abstracts $(VIEW) -log $(FLOW_DIR)/logs/views_check_abstracts.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_STEP=check_sdc VIEW_CORNER=$$corner $(VIEW) -log $(FLOW_DIR)/logs/views_check_sdc_$$corner.log flow/views.tcl \
+	    || exit 1; \
+	done
+	mv $(VIEWS_DIR).new $(VIEWS_DIR)
