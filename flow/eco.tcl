@@ -108,22 +108,24 @@ proc place_near {inst} {
 }
 
 # SLEW
-# Judged on the extracted wires, at both scenes. A net with a load pin over nine tenths of its limit gets a BUFx6f at
+# Judged on the extracted wires, at both scenes. A net with a load pin within 5% of its limit gets a BUFx6f at
 # the middle of its loads, so that the driver sees one short wire and the loads a strong edge. Design repair is not
 # used here: with parasitics read from SPEF it judges wires by wire load models (EST-0027), and on the signoff-2
 # database it found none of the 20 pins that sign-off reported.
+# Every cell of the kit has the same limit, which STA gives as that of its worst slew check.
+set limit [sta::max_slew_check_limit]
+if {$limit <= 0} {
+    error "eco: no slew limit from the libraries"
+}
 set slew_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [pin_of $iterm]
-        set limit [get_property $pin slew_limit_max]
-        if {$limit eq "" || $limit <= 0} continue
-        if {[get_property $pin slew_max] > 0.9 * $limit} {
-            dict set slew_nets [$net getName] [format "%.1f of %.1f ps" [get_property $pin slew_max] $limit]
-            break
-        }
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.95 * $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {![dict exists $slew_nets [$net getName]]} {
+        dict set slew_nets [$net getName] [format "%.1f of %.1f ps" $slew $limit]
     }
 }
 set slew_buffers 0
