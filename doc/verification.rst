@@ -53,7 +53,10 @@ run                         what it checks beyond the output data
 ``workload``                one pixel a cycle across frame boundaries (``FIGURE input_pixels``
                             and ``input_cycles``)
 ``backpressure`` (two       random ``m_axis_tready`` (single stalls, bursts, long stalls,
-seeds)                      toggling) and ``s_axis_tvalid`` gaps, in every phase of a column
+seeds)                      toggling) and ``s_axis_tvalid`` gaps, in every phase of a column;
+                            pixels taken and delivered equal the model's counts (``FIGURE
+                            backpressure_*``, with the share of cycles with ``tready`` low and
+                            the longest stall)
 ``widths,gaps``             the wait for a frame of another width; frames after idle gaps, where a
                             frame that meets a blank row waits at most ``P - 1`` cycles and every
                             output line leaves in its row
@@ -80,18 +83,52 @@ seeds)                      toggling) and ``s_axis_tvalid`` gaps, in every phase
 While an output beat waits (``m_axis_tvalid`` high, ``m_axis_tready`` low),
 at most two input beats are taken. A run fails when no stream handshake
 happens for 4096 cycles while beats are owed, or no handshake on any port for
-20,000 cycles. The runs take 38 s together (``signoff run
-signoff/fowler_dnr.toml --only design,bench`` at commit 7561628), 26 s of it in
-``tall``; under heavier load the same runs took 48 s, over the 40 s that the
-sign-off bench rules ask for. On
-the RTL of commit b922f1e the ``waiting`` test fails: no stream handshake for
-4096 cycles, at input beat 2 of 1936. The other new tests pass on both RTLs.
+20,000 cycles. On the RTL of commit b922f1e the ``waiting`` test fails: no
+stream handshake for 4096 cycles, at input beat 2 of 1936. The other new tests
+pass on both RTLs.
+
+The ``backpressure`` runs and the ``patterns`` test are what puts a cycle
+without an advance right after an SRAM read (R5 in the design review) and
+after two reads of one macro on successive advances (R14). The pipeline stands
+still in the cycle after an edge that refused a waiting output beat, when
+``ready_q`` is low, and in any cycle without an input pixel or a blank column
+to take (Stall and broadcast in the specification). The memory schedules place
+every read at a fixed input column modulo ``P``. The fine and ``G1`` lines
+read on even columns, the level-1 pairs at ``4q + 36`` and the row-major
+streams at ``8w`` plus an offset, among them ``u_cdiff_line`` at ``8w + 61``
+to ``8w + 63`` and one ``u_lap_delay`` macro at ``8w + 53`` and ``8w + 54``,
+which are the successive reads of R14. Every read position thus repeats with
+a period of 2, 4 or 8 columns. A ``backpressure`` run fails unless
+``m_axis_tready`` falls, a one-cycle stall starts and an input gap starts at
+each of 40 column phases, a multiple of 8, so stalls and gaps come right after
+reads at every position of the schedules. The phase is that of the column at
+the input port, which leads the pipeline's column by the zero to two beats in
+the input buffer, and the bench does not see the macros, so this rests on the
+schedules and not on a count at the macro pins. Whenever a beat waits, the
+``patterns`` test stalls after every two or three advances under 1,1,0 and
+1,1,1,0 on the 256-wide case and after every advance under 1,0, over whole
+frames, and it drops ``m_axis_tready`` for one cycle at each of the 256
+columns of a row.
+
+Every delay in the testbench is a constant, and a run fails if
+``+period_ns`` is more than 1% away from its 0.942 ns. While the delays were
+held in variables, Verilator allowed for ``#0`` and evaluated most of the
+design in its active region. It also resumes a process blocked in ``wait()``
+on each pass of that region, so the waits that last a whole stream are event
+controls. In ``signoff run --only bench,coverage,mutants`` of 2026-12-20 the
+twelve runs took 42.1 s (27.1 s in ``tall``) on commit 95e38d8 with the
+machine nearly idle, and 30.6 s (19.1 s in ``tall``) on commit a27258d with
+constant delays, at a load average of about 12. The wall time follows the load, so the two bench
+programs were also run side by side on every entry on the same day: 39.0 s
+against 26.5 s in all, and 23.1 s against 17.1 s for ``tall``.
 
 Three checks of these runs have not yet been seen to fail on a bad input: no
 output frame before its input frame, the one-row limit on taking a pixel
 between frames, and the ``P - 1`` wait of a frame after an idle input. The
 input fill rule was seen to fail on a copy of the RTL whose front ready copy
-was forced to 1.
+was forced to 1. The pixel counts of the ``backpressure`` runs were seen to
+fail on a copy of the testbench that expected one output pixel more, and the
+period check on ``+period_ns=1.5``.
 
 Coverage and mutants
 --------------------
@@ -99,7 +136,9 @@ Coverage and mutants
 ``signoff run --only coverage`` at commit 66c7e96 reached 99.9% of the RTL's
 lines (954 of 955) and 99.4% of its branches (486 of 489), with no exclusion.
 CI runs it. ``signoff run --only mutants`` at commit 7561628 caught 27 of 30 mutants over
-all modules and 19 of 20 in control logic. Four mutants survive:
+all modules and 19 of 20 in control logic. The run of 2026-12-20 on commit
+a27258d with constant delays in the testbench gave the same coverage and the
+same mutant counts and survivors. Four mutants survive:
 
 ====================================================== ==================================================
 survivor                                               analysis

@@ -129,7 +129,7 @@ module fowler_dnr_tb;
   string test_name = "";
   string case_name = "";
   int seed = 1;
-  real period_ns = 0.94118;
+  real period_ns;
   bit failed = 0;
   int cycle = 0;                 // rising edges of clk so far
   int ctrl_cycle = 0;            // rising edges of ctrl_clk so far
@@ -172,23 +172,24 @@ module fowler_dnr_tb;
   // the rising edge that samples it; at the falling edge the registered outputs are sampled and then the stream
   // inputs are driven. Test sequences drive at a quarter period after the rising edge. ctrl_clk rises with every
   // other rising edge of clk.
-  realtime half_period;
-  realtime drive_offset;
-  realtime ctrl_sample_offset;   // AXI4-Lite channels judge their handshakes here, after a ctrl_clk rising edge
+  // Every delay is a constant. A delay held in a variable might be zero, and Verilator then evaluates most of the
+  // design in its active region, which made the runs 1.7 times slower. The waits that last a whole stream use event
+  // controls, since Verilator resumes a process blocked in wait() on every pass of its active region. A process must
+  // not block on an event control that names a variable it has just changed: Verilator 5.046 then hides the change
+  // from the other processes waiting on it, which is why the callers of the AXI4-Lite channels still use wait().
+  localparam real PERIOD_NS = 0.942;
+  localparam realtime HALF_PERIOD = 471ps;
+  localparam realtime DRIVE_OFFSET = 235ps;
+  localparam realtime CTRL_SAMPLE_OFFSET = 1648ps;  // AXI4-Lite channels judge their handshakes here
 
   initial begin : clock_and_engine
-    int half_ps;
     clk = 1'b0;
     ctrl_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.94118;
-    half_ps = int'(period_ns * 500.0);
-    if (half_ps < 8)
-      half_ps = 8;
-    half_period = half_ps * 1ps;
-    drive_offset = (half_ps / 2) * 1ps;
-    ctrl_sample_offset = (7 * half_ps / 2) * 1ps;
-    #(half_period);
+      period_ns = PERIOD_NS;
+    if (period_ns < 0.99 * PERIOD_NS || period_ns > 1.01 * PERIOD_NS)
+      fail($sformatf("+period_ns=%0.5f, but the testbench runs clk at %0.3f ns only", period_ns, PERIOD_NS));
+    #(HALF_PERIOD);
     forever begin
       stream_sample();
       if (!ctrl_clk)
@@ -208,17 +209,17 @@ module fowler_dnr_tb;
       cycle = cycle + 1;
       if (ctrl_clk)
         ctrl_cycle = ctrl_cycle + 1;
-      #(half_period);
+      #(HALF_PERIOD);
       stream_early();
       stream_drive();
       clk = 1'b0;
-      #(half_period);
+      #(HALF_PERIOD);
     end
   end
 
   task automatic clk_drive_point();
     @(posedge clk);
-    #(drive_offset);
+    #(DRIVE_OFFSET);
   endtask
 
   task automatic clk_wait(input int cycles);
@@ -227,12 +228,12 @@ module fowler_dnr_tb;
 
   task automatic ctrl_drive_point();
     @(posedge ctrl_clk);
-    #(drive_offset);
+    #(DRIVE_OFFSET);
   endtask
 
   // From a ctrl_clk drive point to the judging point of the same ctrl_clk cycle.
   task automatic ctrl_sample_point();
-    #(ctrl_sample_offset - drive_offset);
+    #(CTRL_SAMPLE_OFFSET - DRIVE_OFFSET);
   endtask
 
   // CASE FILES
@@ -242,6 +243,7 @@ module fowler_dnr_tb;
   logic [31:0] frame_sizes [MAX_FRAMES + 1];
   logic [31:0] status_file [1];
   int input_count = 0;
+  int input_pixels = 0;          // beats of input.hex, without its events
   int output_count = 0;
   int write_count = 0;
   int frame_count = 0;
@@ -290,11 +292,14 @@ module fowler_dnr_tb;
 
     // beats up to the end marker
     input_count = 0;
+    input_pixels = 0;
     while (input_count < MAX_BEATS && input_beats[input_count] != 16'h8000) begin
       if (!(input_beats[input_count][15:12] inside {4'h0, EVENT_RESET, EVENT_IDLE}) ||
           (input_beats[input_count][15:12] != 4'h0 && input_beats[input_count][11:0] == 12'h0))
         fail($sformatf("%sinput.hex line %0d: %h is neither a beat, an event nor the end marker", folder,
                        input_count + 1, input_beats[input_count]));
+      if (input_beats[input_count][15:12] == 4'h0)
+        input_pixels++;
       input_count++;
     end
     output_count = 0;
@@ -366,6 +371,12 @@ module fowler_dnr_tb;
   int input_next = 0;
   int output_next = 0;
   int inputs_accepted = 0;
+  int input_handshakes = 0;      // counted apart from the checks, for the stall figures
+  int output_handshakes = 0;
+  int owed_cycles = 0;           // edges of a running stream with output beats still owed
+  int tready_low_cycles = 0;
+  int tready_low_run = 0;
+  int longest_tready_low = 0;
   int first_input_edge = -1;
   int last_input_edge = -1;
   int previous_input_edge = -1;
@@ -869,6 +880,15 @@ module fowler_dnr_tb;
       stall_accepts = 0;
     input_fire = core_armed && s_axis_tvalid && s_axis_tready;
     output_fire = core_armed && m_axis_tvalid && m_axis_tready;
+    input_handshakes += input_fire;
+    output_handshakes += output_fire;
+    if (stream_on && output_next < output_count) begin
+      owed_cycles++;
+      tready_low_run = m_axis_tready ? 0 : tready_low_run + 1;
+      tready_low_cycles += !m_axis_tready;
+      if (tready_low_run > longest_tready_low)
+        longest_tready_low = tready_low_run;
+    end
     if (output_fire) begin
       check_output_beat(edge_number);
       last_progress = cycle;
@@ -895,6 +915,12 @@ module fowler_dnr_tb;
     input_next = 0;
     output_next = 0;
     inputs_accepted = 0;
+    input_handshakes = 0;
+    output_handshakes = 0;
+    owed_cycles = 0;
+    tready_low_cycles = 0;
+    tready_low_run = 0;
+    longest_tready_low = 0;
     first_input_edge = -1;
     last_input_edge = -1;
     previous_input_edge = -1;
@@ -1064,7 +1090,8 @@ module fowler_dnr_tb;
     int seen;
     int waited;
     forever begin
-      wait (write_go);
+      while (!write_go)
+        @(posedge write_go);
       irq_enable_writing = pending_write_address == IRQ_ENABLE_ADDR;
       ctrl_drive_point();
       axil_bready = pending_write_delays[2] == 0;
@@ -1121,7 +1148,8 @@ module fowler_dnr_tb;
     int seen;
     int waited;
     forever begin
-      wait (read_go);
+      while (!read_go)
+        @(posedge read_go);
       ctrl_drive_point();
       axil_rready = pending_read_delays[1] == 0;
       repeat (pending_read_delays[0]) ctrl_drive_point();
@@ -1238,7 +1266,8 @@ module fowler_dnr_tb;
     int frame;
     int generation;
     forever begin
-      wait (frames_programmed + 1 < frame_count && frames_started > frames_programmed && !failed);
+      while (!(frames_programmed + 1 < frame_count && frames_started > frames_programmed && !failed))
+        @(frames_programmed, frame_count, frames_started, failed);
       programmer_busy = 1;
       frame = frames_programmed + 1;
       generation = program_generation;
@@ -1276,7 +1305,8 @@ module fowler_dnr_tb;
   task automatic finish_case();
     logic [31:0] status;
     int period;
-    wait (output_next == output_count || failed);
+    while (output_next != output_count && !failed)
+      @(output_next, output_count, failed);
     if (input_next != input_count)
       fail($sformatf("all output beats out, but only %0d of %0d input beats accepted", input_next, input_count));
     period = row_period(frame_width[frame_count - 1]);
@@ -1291,7 +1321,8 @@ module fowler_dnr_tb;
 
   task automatic expect_busy(input int after_inputs);
     logic [31:0] status;
-    wait (inputs_accepted >= after_inputs || failed);
+    while (inputs_accepted < after_inputs && !failed)
+      @(inputs_accepted, failed);
     read_register(STATUS_ADDR, status);
     if (status[0])
       fail($sformatf("STATUS.IDLE is 1 with a frame in the pipeline (%0d input beats accepted)", inputs_accepted));
@@ -1344,6 +1375,17 @@ module fowler_dnr_tb;
     if (~stall_phases != 0 || ~single_stall_phases != 0 || ~gap_phases != 0)
       fail($sformatf("stalls did not reach every column phase modulo %0d: stalls %h, single %h, gaps %h", PHASES,
                      stall_phases, single_stall_phases, gap_phases));
+
+    // pixel counts and stall figures
+    $display("FIGURE backpressure_input_pixels %0d", input_handshakes);
+    $display("FIGURE backpressure_model_input_pixels %0d", input_pixels);
+    $display("FIGURE backpressure_output_pixels %0d", output_handshakes);
+    $display("FIGURE backpressure_model_output_pixels %0d", output_count);
+    $display("FIGURE backpressure_tready_low_percent %0.2f", 100.0 * tready_low_cycles / owed_cycles);
+    $display("FIGURE backpressure_longest_stall_cycles %0d", longest_tready_low);
+    if (input_handshakes != input_pixels || output_handshakes != output_count)
+      fail($sformatf("%0d pixels in and %0d out, the model has %0d and %0d", input_handshakes, output_handshakes,
+                     input_pixels, output_count));
   endtask
 
   task automatic test_errors();
