@@ -8,8 +8,25 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # GLOBAL PLACEMENT
 # Synthesis buffers are taken out first, as timing-driven placement would otherwise take them out one at a time in
 # each of its design repairs: that took 15 of the stage's 18 minutes. Design repair buffers the nets again by location.
+# A buffer at a port stays, held by dont-touch for the removal. Without it the tied scan outputs shared one constant
+# net with the logic, and the chains were stitched onto that net.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getBTermCount]} {
+            $inst setDoNotTouch 1
+            lappend port_buffers $inst
+            break
+        }
+    }
+}
 set start [clock seconds]
 remove_buffers
+foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+}
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 

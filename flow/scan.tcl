@@ -121,20 +121,34 @@ proc stitch_scan_chains {chain_count} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # The tie that the RTL put on scan_out goes, and a buffer drives the port from the chain's last flop.
-        set out_net [[$block findBTerm "scan_out\[$n\]"] getNet]
-        foreach iterm [$out_net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set tie [$iterm getInst]
-            $iterm disconnect
-            set loads 0
-            foreach output [$tie getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] + [[$output getNet] getBTermCount] > 1} {
-                    incr loads
+        # The port leaves the constant that the RTL tied it to, which may also feed logic or other ports, for a net
+        # of its own. The constant's tie and net go once nothing else reads them, and a buffer drives the port from
+        # the chain's last flop.
+        set out_port [$block findBTerm "scan_out\[$n\]"]
+        set constant [$out_port getNet]
+        $out_port disconnect
+        if {$constant ne "NULL" && [$constant getName] eq [$out_port getName]} {
+            $constant rename "scan_out_constant_$n"
+        }
+        set out_net [odb::dbNet_create $block [$out_port getName]]
+        $out_port connect $out_net
+        if {$constant ne "NULL" && [$constant getBTermCount] == 0} {
+            set readers 0
+            set ties {}
+            foreach iterm [$constant getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    incr readers
+                } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend ties [$iterm getInst]
                 }
             }
-            if {!$loads} {
-                odb::dbInst_destroy $tie
+            if {!$readers} {
+                foreach tie $ties {
+                    odb::dbInst_destroy $tie
+                }
+                if {![$constant getITermCount]} {
+                    odb::dbNet_destroy $constant
+                }
             }
         }
         set last [lindex $flops end 3]
