@@ -467,15 +467,21 @@ north-east corner above the output pins. Every macro has a 2 um keep-out, and
 rows shorter than 14 um are removed and blocked, because they would hold no
 tap of their own.
 
-======================== ============== ========
-ports                    edge           layers
-======================== ============== ========
-``s_axis_*``             west, middle   M4, M6
-``m_axis_*``             east, middle   M4, M6
-``axil_*``, ``irq``      north          M5, M7
-``clk``, ``ctrl_clk``    south, middle  M5, M7
-resets, scan             south          M5, M7
-======================== ============== ========
+==================================== ============== ========
+ports                                edge           layers
+==================================== ============== ========
+``s_axis_*``                         west, middle   M4, M6
+``m_axis_*``                         east, middle   M4, M6
+``axil_*``, ``irq``, ``ctrl_rst_n``  north          M5, M7
+``clk``, ``ctrl_clk``                south, middle  M5, M7
+``rst_n``, scan                      south          M5, M7
+==================================== ============== ========
+
+The control reset enters among the AXI4-Lite ports, because its entry
+register is placed next to its pin. On the south edge with the core reset it
+stood far from every other ``ctrl_clk`` register, at the end of a long leaf of
+the tree, and its clock slew was 136.8 ps at TT against the 60 ps limit (run
+signoff-2).
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps of
 0.12 um on M5 at a 5.4 um pitch that also reach the macros' M4 supply pins,
@@ -522,8 +528,11 @@ SS, and skew the spread of ``clk`` arrivals over the same pins, gated branches
 included. To meet both, every clock gate with more than 16 registers is
 cloned after placement, one clone for each group of nearby registers, so that
 each gated branch is shallow and starts near its registers. Each SRAM clock
-pin hangs on the nearest ungated leaf of ``clk`` through a short buffer chain
-that brings it to the mean register arrival.
+pin hangs on the nearest ungated leaf of ``clk`` through a buffer of its own.
+A macro that arrives more than half a stage (12 ps) before the mean register
+arrival at SS gets more buffers, and one that arrives more than half a stage
+after it is fed from one level higher in the tree, so that every macro ends
+within 12 ps of the mean on the tree stage's estimates.
 
 ``rst_n`` and ``ctrl_rst_n`` are synchronous and active low. Each is
 registered once on entry, and that register drives a buffer tree with a full
