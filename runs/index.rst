@@ -34,6 +34,11 @@ cts-6     1472c58 clock tree   +11.3    0          +4.5                   18,508
 grt-3     e1f05e8 global route +6.9     0          +5.0      0                          second_pass.rst
 route-3   e1f05e8 detail route                               0        0                 second_pass.rst
 signoff-2 e1f05e8 sign-off     +0.4                -4.1               0   18,399 um2    second_pass.rst
+place-5   382aacd placement    +13.3    0                                 17,176 um2    third_pass.rst
+cts-7     382aacd clock tree   +9.6     0          +4.9                   18,437 um2    third_pass.rst
+grt-4     382aacd global route +14.8    0          +5.0      0                          third_pass.rst
+route-4   382aacd detail route                               0        0                 third_pass.rst
+eco-1     382aacd ECO          +31.2               -6.8               0                 third_pass.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -49,3 +54,10 @@ one named) and ``make signoff SIGNOFF_ARGS=--record``. place-4 and cts-6 ran
 the flow of commit 1472c58 before it was committed; grt-3 is the stage of
 commit e1f05e8, which also ran once from the same tree database in a side
 folder with four threads and gave the same repair counts and slacks.
+
+place-5 to eco-1 are the side build of the third pass (``build/flow3``), with
+the flow files of commit 382aacd, some of them before they were committed.
+eco-1's figures are the ECO stage's own, on its extraction before its edits
+(hold at FF with the SS extraction); it added 142 hold buffers and routed the
+block again with no violation. The sign-off of that build was not recorded;
+it found the scan-output fault of ``runs/third_pass.rst``.
