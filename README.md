@@ -132,26 +132,38 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/fowler_dnr.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check
-`scripts/reset_sim.sh`, the flow through placement, `signoff run --early` on
-the placed database, `scripts/check_floorplan.tcl` and the scan shift
-simulation through all 16 chains, `scripts/scan_sim.sh`. It takes 35 to 55
-minutes, most of it in global placement.
+It runs two branches side by side (`make -j2`), each target's output kept
+together and every step timed (`time:` lines):
+- `ci-checks`: `signoff run signoff/fowler_dnr.toml --only
+  lock,design,bench,coverage,mutants`, then the four-state reset check
+  `scripts/reset_sim.sh`;
+- `ci-flow`: the flow through placement, `signoff run --early` on the placed
+  database, `scripts/check_floorplan.tcl` and the scan shift simulation
+  through all 16 chains, `scripts/scan_sim.sh`.
+
+`.ci/run` from a clean clone of commit 3badd4a with an empty `HOME` passed in
+19 minutes (1,139 s), at low priority beside a full build on the same
+machine. Its steps took: synthesis 231 s, floorplan 27 s, grid 139 s, scan
+14 s, placement 442 s, `signoff run --early` 135 s, floorplan check 16 s and
+scan simulation 124 s on one branch, and the RTL checks 319 s and the reset
+simulation 253 s on the other. Placement took 18 minutes of the 35 to 55
+that CI used to take, until the synthesis buffers were removed ahead of it
+(`runs/third_pass.rst`).
 
     make signoff
 
 builds every result from the RTL to the GDS (`make final`: synthesis,
 floorplan, grid, scan, placement, clock trees, global and detailed routing,
-fill, views and the GDS), then runs the whole sign-off and the
-project's own checks: `scripts/reset_sim.sh`, `scripts/check_floorplan.tcl`,
-`scripts/scan_sim.sh` on the final database and `scripts/check_targets.tcl`.
-It takes about two and a half hours on eight threads. `make signoff
-SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Each stage also has its own
-target (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`final`). `make eco` runs the ECO stage on the routed database on its own; it
-is not yet part of `make final`. Results go to `build/`, which is never
-committed.
+the ECO stage, fill and the GDS), then runs the whole sign-off, builds the
+hand-off views (`make views`) and runs the project's own checks:
+`scripts/reset_sim.sh`, `scripts/check_floorplan.tcl`, `scripts/scan_sim.sh`
+on the final database, `scripts/check_targets.tcl` and
+`scripts/report_broadcast.tcl`. `make signoff SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. Each stage also has its own target (`make synth`,
+`floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`).
+Results go to `build/`, which is never committed. `FLOW_DIR` builds into
+another folder, and `signoff run signoff/fowler_dnr.toml -D flow=FOLDER`
+judges it.
 
 `python3 model/gen_cases.py` writes the test cases, `python3
 model/test_model.py` checks the model, and `python3 model/seams.py` measures
