@@ -1,30 +1,370 @@
 Fowler-DNR integration notes
 ============================
 
-These notes are for the team that places two copies of Fowler-DNR in the ISP
-top. The ports, registers and frame rules are in the interface specification,
-the arithmetic and the pipeline in the specification.
+The ISP top carries two instances of Fowler-DNR, one for each camera stream.
+The block is flat, 223.452 x 148.770 um, with its seven SRAM macros inside,
+and it is timed on its own at SS, TT and FF. These notes give what the top
+needs to place the two instances and to close timing, power and test around
+them. The ports, registers and frame rules are in the interface
+specification, and the arithmetic and pipeline in the specification.
+
+Unless a section names another run, every figure below comes from the side
+build of the third pass (build/flow3, sign-off not recorded). Its netlist
+carries the scan-stitching fault described in "Third pass: closure of the
+signoff-2 misses" (section "Placement time, and a fault it made"), so we take
+no functional result from it, and its views must not go to the top. Its
+timing, power-grid and pin figures are usable, and the recorded sign-off run
+will replace them.
+
+The fakeram Liberty files are typical-only views. Every setup or hold figure
+on a path into or out of a macro is therefore an estimate, and so are the
+power and IR-drop figures, which rest on the macro power assumed in the
+limits file. Sign-off derates the macros by 10% where cells get 5%.
 
 Hand-off views
 --------------
 
-The hand-off set is the GDS, the LEF abstract, Liberty timing models at SS, TT
-and FF (each written in an OpenROAD session with that corner alone), the final
-netlist, the SPEF at each corner and the constraints of both modes. The layout
-is not routed yet, so none of these views exists at this revision. The fakeram
-Liberty files are typical-only views, so every timing figure through a macro
-is an estimate, and sign-off derates the macros by 10%.
+``make views`` reads the final database of a flow folder and writes the views
+to its ``views/`` folder, ``build/flow/views/`` for the main flow. It also
+runs in ``make signoff``, after the sign-off command.
+
+=============================================== ================================================================
+file                                            content
+=============================================== ================================================================
+``fowler_dnr.gds``                              the final GDS
+``fowler_dnr.lef``                              abstract from ``write_abstract_lef -bloat_occupied_layers``
+``fowler_dnr.v``                                netlist from the database, without fill, decap and tap cells
+``fowler_dnr_{SS,TT,FF}.spef``                  sign-off extraction of each corner
+``fowler_dnr_{SS,TT,FF}.lib``                   timing model from ``write_timing_model``
+``fowler_dnr_{func,shift}_{SS,TT,FF}.sdc``      stand-alone constraints of each mode at each corner
+=============================================== ================================================================
+
+The fakeram cells in the GDS are empty, because the kit has no layout for
+them. The top's DRC and LVS must treat them as black boxes, as the sign-off
+does. The abstract carries the 184 signal pins and the two supplies, and an
+obstruction over the whole outline on M1 to M9 and the threshold-voltage
+layers, so the top can route nothing across the block.
+
+The SPEF files are the sign-off's own when they are at least as new as the
+database. Otherwise the platform's rcx rules extract the block once. The
+platform has one set of RC rules, so the three files are the same.
+
+Each Liberty model is written in an OpenROAD session of its own, which holds
+only that corner's LVT and SLVT cell Liberty, the typical fakeram views, the
+netlist and the corner's SPEF. The constraints are those of the functional
+SDC at the corner with ``set_driving_cell`` taken out. Every input, ``clk``
+included, then switches with an ideal edge, and the model carries no assumed
+driver, so the top's own drivers set the input slews.
+
+The SDC files need nothing else. They are the block constraints replayed for
+one mode and corner, with every port budget resolved to a number. The block
+SDC counts its budgets from the clock arrival at the register nearest the
+mean insertion. The view adds that arrival at its corner to each input delay
+and subtracts it from each output delay, the late arrival for ``-max`` and
+the early one for ``-min``. The comment above the budgets names the register
+and both arrivals. ``set_driving_cell`` names the library of the corner.
+
+The views are written to ``views.new`` and become ``views`` only after they
+have been read back:
+
+- the LEF must hold a block ``fowler_dnr``,
+- each Liberty file must have exactly the signal pins of the LEF, and timing
+  arcs,
+- each SDC must read against the netlist at its corner without a warning.
+
+A warning while the netlist, a SPEF, an SDC or the abstract is read stops
+the step. On a copy of the
+side build's database, ``make views`` took 12 minutes at two threads. The LEF
+had 184 signal pins, each Liberty file 184 pins and 264 timing arc sets, and
+all six SDC files read without a warning.
+
+Outline and pins
+----------------
+
+The outline is 223.452 x 148.770 um with its origin at the lower left, and
+the core is inset by 2.16 um on every side. Every signal pin touches the die
+edge. The pin shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5,
+0.069 x 0.032 um on M6 and 0.032 x 0.069 um on M7.
+
+Pin positions are pin centres in um from the origin along the edge, read
+from the final database of the side build of the third pass (build/flow3,
+sign-off not recorded):
+
+======================================== ====== ======== ========================== ============
+ports                                    edge   layer    position                   pitch
+======================================== ====== ======== ========================== ============
+``s_axis_*`` but ``tdata[15:10]``        west   M6       y 72.656 to 75.984         0.256
+``s_axis_tdata[15:10]``                  west   M4       y 85.404 to 86.364         0.192
+``m_axis_*``                             east   M4       y 72.540 to 76.188         0.192
+``axil_*``, ``irq``, ``ctrl_rst_n``      north  M5       x 106.140 to 126.300       0.192
+``axil_wdata[31:30]``                    north  M5       x 220.956 and 221.148      0.192
+``scan_in[15:0]``                        south  M5       x 20.892 to 23.772         0.192
+``rst_n``, ``scan_en``, ``scan_out``     south  M7, M5   x 72.144 to 74.652         0.256 (M7)
+                                                                                    0.192 (M5)
+``clk``                                  south  M5       x 109.788
+``ctrl_clk``                             south  M5       x 111.708
+======================================== ====== ======== ========================== ============
+
+In the group of ``rst_n``, ``scan_en`` and ``scan_out``, the bits
+``scan_out[9:2]`` are on M5 and the other ten ports on M7.
+
+The pin placer does not keep the bit order within a group, so the top must
+take the order from the LEF of the recorded run. In the side build it was,
+from south to north on the west and east edges and from west to east on the
+north and south edges::
+
+   west   s_axis_tdata[0] [6] [9] [2] s_axis_tready s_axis_tdata[7] [3] [1]
+          s_axis_tvalid s_axis_tdata[4] [5] s_axis_tuser s_axis_tdata[8]
+          s_axis_tlast s_axis_tdata[15] [14] [13] [12] [11] [10]
+
+   east   m_axis_tdata[0] m_axis_tuser m_axis_tdata[9] [4] m_axis_tvalid
+          m_axis_tdata[5] [15] [13] [12] [8] [10] [14] [3] [7] [6] [11] [1]
+          m_axis_tlast m_axis_tdata[2] m_axis_tready
+
+   south  scan_in[0] [10] [11] [12] [13] [14] [15] [1] [2] [3] [4] [5] [6]
+          [7] [8] [9] rst_n scan_en scan_out[0] [10] [11] [2] [12] [9] [13]
+          [8] [7] [14] [6] [15] [5] [1] [4] [3] clk ctrl_clk
+
+   north  axil_awaddr[0] axil_araddr[7] [2] irq axil_wstrb[2]
+          axil_wdata[9] [5] [29] [25] [21] [18] [14] [10] axil_rresp[0]
+          axil_rdata[7] [3] [29] [25] [21] [18] [14] [10] axil_bresp[0]
+          axil_awaddr[9] [5] [1] axil_arvalid axil_wdata[20]
+          axil_araddr[3] [10] [11] [1] axil_wdata[11] axil_araddr[4] [5]
+          [6] [8] [9] axil_arready axil_rresp[1] axil_awaddr[10] [11] [2]
+          [3] [4] [6] [7] [8] axil_awready axil_awvalid axil_bready
+          axil_bresp[1] axil_bvalid axil_rdata[0] [11] [12] [13] [15] [16]
+          [17] [19] [1] [20] [22] [23] [24] [26] [27] [28] [2] [30] [31] [4]
+          [5] [6] [8] [9] axil_rready axil_rvalid axil_wdata[0] [12] [13]
+          [15] [16] [17] [19] [1] [22] [23] [24] [26] [27] [28] [2] [3] [4]
+          [6] [7] [8] axil_wready axil_wstrb[0] [1] [3] axil_wvalid
+          ctrl_rst_n axil_araddr[0] axil_wdata[31] [30]
+
+A bracketed index alone belongs to the bus named last before it.
+
+Each edge serves one neighbour:
+
+- West: the input stream from the raw front end.
+- East: the output stream to the tone stage.
+- North: the AXI4-Lite port, ``irq`` and ``ctrl_rst_n``, all on ``ctrl_clk``.
+  The control reset enters here because its entry register is placed next to
+  its pin. On the south edge it ended a long leaf of the ``ctrl_clk`` tree,
+  and its clock slew was 136.8 ps at TT against the 60 ps limit (run
+  signoff-2).
+- South: both clocks in the middle, the core reset and the scan ports.
+
+The inputs ``s_axis_tdata[15:10]`` and ``axil_wdata[31:30]`` have no load in
+the block. The outputs ``m_axis_tdata[15:10]``, ``axil_bresp[0]`` and
+``axil_rresp[0]`` are driven low by tie cells.
 
 Clocks
 ------
 
-- ``clk`` and ``ctrl_clk`` enter at the middle of the south edge. ``ctrl_clk``
-  must come from the chip's clock controller as ``clk`` divided by two, with
-  its rising edges on every other rising edge of ``clk`` at our ports. The
-  block has no synchroniser between the domains, because the constraints time
-  them as synchronous.
-- The top tree is balanced on 350 ps at every ISP block, and our insertion
-  delay stays at or under that figure at SS (420 ps for ``ctrl_clk``).
+``clk`` runs at 941.18 ps. ``ctrl_clk`` must come from the chip's clock
+controller as ``clk`` divided by two, with its rising edges on every other
+rising edge of ``clk`` at our ports. The constraints make ``ctrl_clk`` a
+generated clock of ``clk`` with no source latency, because STA finds no path
+from the ``clk`` port to the ``ctrl_clk`` port. The two edges are therefore
+taken to meet at the ports, and the block has no synchroniser between the
+domains.
+
+The crossings bound how far the two edges may part. Worst slacks across them
+in functional mode, from STA sessions at each corner on the side build of the
+third pass (build/flow3, sign-off not recorded) with its sign-off extraction:
+
+=========================== ========== ========== ========== ==========
+crossing                    hold SS    hold TT    hold FF    setup SS
+=========================== ========== ========== ========== ==========
+``ctrl_clk`` to ``clk``     +35.9 ps   +15.4 ps   +1.1 ps    +407.9 ps
+``clk`` to ``ctrl_clk``     +74.2 ps   +63.9 ps   +57.1 ps   +245.0 ps
+=========================== ========== ========== ========== ==========
+
+The worst hold path from ``ctrl_clk`` runs from ``u_csr.level_q[1][16]`` to
+``u_stream_in.g_entry[0].entry_q[68]`` at every corner. The worst path into
+``ctrl_clk`` starts at ``scan_in[2]``, which is timed on ``clk``, and ends at
+the scan input of ``u_csr.level_q[1][5]``. ``ctrl_clk`` may therefore reach
+its port up to 57 ps after ``clk`` reaches its own, but not more than 1.1 ps
+before it. These limits are arithmetic on the FF slacks and were not run with
+shifted clocks.
+
+The top's tree is balanced on 350 ps at SS at every ISP block, and the block
+must stay at or under 350 ps for ``clk`` and 420 ps for ``ctrl_clk``. The
+project measures insertion as the latest late arrival at any register or
+macro clock pin at SS (``scripts/check_targets.tcl``). On a copy of the final
+database of the side build of the third pass (build/flow3, sign-off not
+recorded), extracted with the platform's rcx rules:
+
+============ ================ ============= ================ ============ ======
+clock        latest           mean          earliest         pins         limit
+============ ================ ============= ================ ============ ======
+``clk``      325.8 ps         299.1 ps      264.9 ps         10,744       350 ps
+``ctrl_clk`` 271.9 ps         270.5 ps      268.6 ps         195          420 ps
+============ ================ ============= ================ ============ ======
+
+The margin is 24.2 ps for ``clk``, whose skew is 60.9 ps against 80. The
+seven macro clock pins load the tree with the pin capacitance of the
+typical-only views, so their arrivals are estimates.
+
+For balancing at every corner, the sign-off timing of the same build reports
+the arrival at each register clock pin midway between early and late, and
+each Liberty model carries a minimum and a maximum clock tree path on its
+clock pins:
+
+====== =========================== =========================== ================== ====================
+corner ``clk`` registers           ``ctrl_clk`` registers      ``clk`` Liberty    ``ctrl_clk`` Liberty
+       (earliest / mean / latest)  (earliest / mean / latest)  (min / max, rise)  (min / max, rise)
+====== =========================== =========================== ================== ====================
+SS     248.0 / 279.5 / 305.3 ps    252.6 / 254.2 / 255.5 ps    223.0 / 289.3 ps   224.4 / 234.3 ps
+TT     190.8 / 214.7 / 229.7 ps    189.4 / 191.1 / 192.4 ps    175.1 / 220.5 ps   172.8 / 180.5 ps
+FF     158.4 / 178.7 / 193.3 ps    152.6 / 154.3 / 155.8 ps    147.9 / 185.9 ps   141.7 / 148.3 ps
+====== =========================== =========================== ================== ====================
+
+The register figures cover 10,737 ``clk`` and 195 ``ctrl_clk`` pins and leave
+out the macros. The Liberty figures come from the models that ``make views``
+wrote from the side build of the third pass (build/flow3, sign-off not
+recorded), with an ideal edge at the clock port. The port budgets count from
+the register nearest the mean (see Port timing), so a top that balances on
+the mean register arrival keeps the budgets as written.
+
+Port timing
+-----------
+
+Every port budget counts from the clock arrival at the register nearest the
+mean insertion of its clock, at each corner. A budget is the part of the
+period outside the block. In functional mode:
+
+==================================================== ============ ========== ==========
+ports                                                clock        in (ps)    out (ps)
+==================================================== ============ ========== ==========
+``s_axis_*``                                         ``clk``      425        425
+``m_axis_*``                                         ``clk``      470        470
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``    ``clk``      470        470
+``axil_*``, ``irq``                                  ``ctrl_clk`` 1000       1000
+``ctrl_rst_n``                                       ``ctrl_clk`` 470
+==================================================== ============ ========== ==========
+
+The minimum delay is 0 on every port. The constraints drive every input from
+a ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF. In shift mode both clocks
+run at 10 ns, ``ctrl_clk`` is divided by one, ``scan_en`` is held at 1 and
+every port has 4000 ps in and out.
+
+The view SDCs resolve the budgets against these registers and arrivals, from
+the side build of the third pass (build/flow3, sign-off not recorded):
+
+====== ============ ============================================================ ========== ==========
+corner clock        reference register                                           early (ps) late (ps)
+====== ============ ============================================================ ========== ==========
+SS     ``clk``      ``u_filter_fine.g_table[0].g_entry[18].entry_q[1]``          259.672    299.345
+SS     ``ctrl_clk`` ``u_csr.level_q[2][9]``                                      237.867    270.496
+TT     ``clk``      ``u_filter_coarse.g_unit[0].u_weight.scaled_carry_s3[10]``   199.983    229.433
+TT     ``ctrl_clk`` ``u_csr.write_addr_q[9]``                                    179.117    202.994
+FF     ``clk``      ``u_fine_window.pair_q[72]``                                 166.809    190.555
+FF     ``ctrl_clk`` ``u_csr.level_q[1][4]``                                      144.822    163.764
+====== ============ ============================================================ ========== ==========
+
+At SS, for example, the input stream's ``set_input_delay -max`` is
+425 + 299.345 = 724.345 ps, and the output stream's ``set_output_delay -max``
+is 470 - 299.345 = 170.655 ps.
+
+With these budgets the ports of the same build have the following worst
+slacks in functional mode, from its sign-off timing reports:
+
+====== ================= ================= =================== ==================
+corner inputs, setup     inputs, hold      outputs, setup      outputs, hold
+====== ================= ================= =================== ==================
+SS     +52.5 ps          +16.6 ps          +150.1 ps           +98.3 ps
+TT     +167.5 ps         +12.3 ps          +225.8 ps           +65.9 ps
+FF     +228.4 ps         +4.8 ps           +263.7 ps           +47.1 ps
+====== ================= ================= =================== ==================
+
+The tightest input for setup is ``s_axis_tvalid`` (into
+``u_stream_in.valid_output_copy_q``), and for hold at FF it is
+``axil_wdata[20]``.
+
+Hold margin at the top
+----------------------
+
+Flat timing of a block inside a top has been seen 4 to 6 ps worse in hold
+than the block timed alone. The top can take only the hold margin that the
+block leaves. In the side build of the third pass (build/flow3, sign-off not
+recorded), functional mode:
+
+====== ============ ================ ================ =================
+corner worst hold   endpoints within endpoints within endpoints within
+                    4 ps             6 ps             10 ps
+====== ============ ================ ================ =================
+SS     +15.2 ps     0                0                0
+TT     +7.5 ps      0                0                11
+FF     +1.1 ps      19               362              2,928
+====== ============ ================ ================ =================
+
+There are 23,344 endpoints. At FF the block leaves 1.1 ps, so a flat top
+would miss hold on up to 362 of them. Until the block shows at least +6 ps of
+hold at FF, the top must time it through its Liberty models and not flat. The
+side build was routed with 5 ps of hold margin at global route, and the flow
+now keeps 15 ps. The worst FF endpoints include macro address pins
+(``u_fine_window.u_fine_line0`` at +3.4 ps), whose figures are estimates.
+
+Power
+-----
+
+The block has 18 ``VDD`` and 18 ``VSS`` pins, each a vertical M9 strap
+1.6 um wide from y 2.151 to 146.619 um. The straps alternate every 6 um, so
+each supply repeats at 12 um. The first ``VSS`` strap is centred at
+x 6.160 um and the last ``VDD`` strap at x 216.160 um. The top must connect
+its grid to every strap.
+
+Inside, the grid is:
+
+====== ============================= ========= =========
+layer  use                           width     pitch
+====== ============================= ========= =========
+M1, M2 rails                         0.018 um  0.54 um
+M5     straps, also to macro M4 pins 0.12 um   5.4 um
+M6     straps                        0.288 um  8 um
+M7     straps                        0.544 um  12 um
+M8, M9 mesh, block pins on M9        1.6 um    12 um
+====== ============================= ========= =========
+
+The static IR-drop budget is 3% on each rail at SS, from the top's supply to
+every cell. The block alone used 2.10% on ``VDD`` (13.3 mV) and 1.63% on
+``VSS`` (10.3 mV) in run signoff-2, which had the same grid. This leaves
+0.90% on ``VDD`` and 1.37% on ``VSS`` for the top's grid down to our M9 pins.
+The side build's ``ir`` check could not run, because it simulates the
+workload on the final netlist, which failed there. Both figures are
+estimates, as the block's power (81.5 mW at SS in signoff-2) rests on the
+typical-only SRAM views.
+
+Resets
+------
+
+``rst_n`` (on ``clk``) and ``ctrl_rst_n`` (on ``ctrl_clk``) are synchronous
+and active low. Each is registered once on entry, and a buffer tree with a
+full cycle carries it to every register of its domain. The block has no
+asynchronous reset, because no ASAP7 scan flop has one. Its clocks must
+therefore run while a reset is low, and the top must deliver each reset
+synchronous to its own clock within the 470 ps budget above. The port
+behaviour under each reset is given in the interface specification, section
+"Reset timing". The filter tables have no reset and must be written before
+the first frame.
+
+Scan
+----
+
+Every flip-flop is a scan flop, and 16 chains run from ``scan_in[15:0]`` to
+``scan_out[15:0]``, each within one clock domain, so no lockup latch is
+needed. The stitching stage shares the chains among the domains by flop count, cuts
+each domain into vertical stripes, and gives the stripes, from west to east,
+the scan port pairs in their order along the south edge. In the
+stitching report of the side build of the third pass (build/flow3, sign-off
+not recorded), chain 2 holds the 195 ``ctrl_clk`` flops, and the other 15
+chains hold the 10,737 ``clk`` flops, 715 or 716 each. Which chain falls on
+``ctrl_clk`` depends on placement, so the tester must take the chain map from
+the recorded run. No shift result is taken from the side build.
+
+``scan_en`` selects the scan input of every flop and is the test enable of
+every clock gate. The top holds it at 0 in functional mode. In shift mode it
+is 1, and the tester drives ``clk`` and ``ctrl_clk`` from one source at
+10 ns.
 
 Streams
 -------
@@ -60,9 +400,9 @@ seam   column  columns differing,    columns differing,     largest difference
 
 No column more than 12 from a seam differs. With seed 12 the largest
 difference is 19. Both figures depend on the scene, and only these two seeds
-were run. A wider apron would remove the effect; it is set by the
-specification, so the integration can widen the overlap between stripes if the
-seams show.
+were run. A wider apron would remove the effect. The apron is set by the
+specification, so the integration can widen the overlap between stripes if
+the seams show.
 
 Interrupt and status
 --------------------
