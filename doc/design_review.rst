@@ -9,9 +9,8 @@ R17 from a second reading of the plan. Each of those was tested on the design
 as it then stood (commit b922f1e).
 
 Every bench run named below passed on the RTL and on the synthesised and final
-netlists in the recorded runs signoff-1 and signoff-2 (sign-off ``bench`` and
-``gatesim``). R12 to R17 came after signoff-1, so only signoff-2 covers them
-on the netlists. The third-pass side build (``runs/third_pass.rst``) passed
+netlists in the recorded run signoff-2 (sign-off ``bench`` and ``gatesim``).
+The third-pass side build (``runs/third_pass.rst``) passed
 every run on the RTL with the faster testbench; its final netlist carried the
 scan-output fault and is no evidence for any row.
 
