@@ -47,20 +47,18 @@ The stall figures have no limit of their own. The bench does not see the
 SRAM pins, so the stalls after a read rest on the memory schedules, as
 Fowler-DNR verification explains under Testbench runs.
 
-Recorded run and netlists
--------------------------
+Netlists
+--------
 
-*To be filled in from the recorded sign-off run.* Its ``bench`` check repeats
-both runs on the RTL, and its ``gatesim`` check on the synthesised and the
-final netlist, each from three random starts and from all ones. The figures
-go here with the run's name and commit, as a range over the starts where they
-differ.
-
-=================================== ========= ========= ========= ========= ========= =========
-figure                              RTL 1     RTL 2     synth 1   synth 2   final 1   final 2
-=================================== ========= ========= ========= ========= ========= =========
-pixels taken at ``s_axis``
-pixels delivered at ``m_axis``
-cycles with ``m_axis_tready`` low
-longest stall (cycles)
-=================================== ========= ========= ========= ========= ========= =========
+The sign-off's ``gatesim`` check repeats both runs on the synthesised and the
+final netlist, each from three random register starts and from all ones. In
+the third-pass side build (``runs/third_pass.rst``, flow files of commit
+382aacd, sign-off not recorded) all eight runs on the synthesised netlist
+passed with the RTL's figures: 12,288 pixels in and 11,520 out in each, equal
+to the model's, ``m_axis_tready`` low 50.26% (seed 1) and 49.06% (seed 2) of
+the counted cycles, and a longest stall of 447 and 408 cycles. The same runs
+on that build's final netlist failed, with one output pixel off by one in
+line 3 (``expected tdata 19b ..., got tdata 19a``), from the scan-output
+fault that the third pass found and fixed. No recorded run has judged the
+final netlist of the fixed flow yet, so the final-netlist column stays
+unmeasured.
