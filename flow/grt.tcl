@@ -61,8 +61,9 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -setup -setup_margin 15
 # Hold at FF came out up to 12 ps below these estimates once extracted (142 endpoints within 3 ps of a miss and a
-# worst of -6.8 ps in the third pass, against +5.0 ps here), so hold keeps 15 ps.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+# worst of -6.8 ps in the third pass, against +5.0 ps here), and the ECO stage buffers those. A margin of 15 ps found
+# 7,703 endpoints, reached the 5% buffer cap after 5,118 buffers and stopped the stage (RSZ-0060).
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 # Setup repair can take out a buffer that the slew repair put in: in the second pass it left the reciprocal that the
 # fine filter broadcasts to its eight weight units on one 49 fF net, with a slew of 419 ps at its far registers. Slew
 # and capacitance are repaired once more at the end.
