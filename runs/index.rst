@@ -39,6 +39,9 @@ cts-7     382aacd clock tree   +9.6     0          +4.9                   18,437
 grt-4     382aacd global route +14.8    0          +5.0      0                          third_pass.rst
 route-4   382aacd detail route                               0        0                 third_pass.rst
 eco-1     382aacd ECO          +31.2               -6.8               0                 third_pass.rst
+place-6   3badd4a placement    +10.4    0                                 17,176 um2    third_pass.rst
+cts-8     3badd4a clock tree   +15.9    0          +4.4                   18,440 um2    third_pass.rst
+grt-5     3badd4a global route +15.1                                                    third_pass.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -61,3 +64,9 @@ eco-1's figures are the ECO stage's own, on its extraction before its edits
 (hold at FF with the SS extraction); it added 142 hold buffers and routed the
 block again with no violation. The sign-off of that build was not recorded;
 it found the scan-output fault of ``runs/third_pass.rst``.
+
+place-6 to grt-5 are the clean-clone run of commit 3badd4a (``make signoff
+SIGNOFF_ARGS=--record``); a side build of the same commit gave the same
+placement. grt-5's setup figure is after setup repair; its hold repair, with
+a margin of 15 ps, stopped at the buffer cap (RSZ-0060) and the run ended
+there.

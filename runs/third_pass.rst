@@ -143,6 +143,34 @@ margin instead of 5 (commit 9b7a3a7), since the extraction came out up to
 12 ps below its estimates, so that the ECO stage should have no hold buffer
 to add.
 
+Recorded run of the fixed flow
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started on a clean clone of
+commit 3badd4a (the scan-output fix and a hold margin of 15 ps at global
+route) with an empty build folder. Its placement (place-6) gave the same
+figures as a side build of the same commit (``build/flow4``): +10.4 ps with
+ideal clocks, 89,332 cells, every chain on its own port in the floorplan
+check, and the shift simulation through all 16 chains passed. Its tree stage
+(cts-8) brought the seven macros to 322.1 to 338.9 ps against a register
+mean of 327.1 ps, with setup +15.9 ps and hold +4.4 ps on estimates.
+
+Global route (grt-5) then stopped. With 15 ps of hold margin, hold repair
+found 7,703 endpoints, inserted 5,118 buffers and reached the cap of 5% of
+the cells::
+
+   [INFO RSZ-0046] Found 7703 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 5118 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The margin is back at 5 ps (commit ad0b586), as in the side build, where the
+ECO stage buffered the 142 endpoints that the extraction showed and the
+sign-off then passed hold at every corner (+1.1 ps at FF). The run left no
+recorded result. The fixed flow has been through placement in two builds and
+through the tree and global route in a side build (below), not yet through
+routing and sign-off.
+
 Runs
 ----
 
