@@ -150,8 +150,11 @@ Recorded run of the fixed flow
 commit 3badd4a (the scan-output fix and a hold margin of 15 ps at global
 route) with an empty build folder. Its placement (place-6) gave the same
 figures as a side build of the same commit (``build/flow4``): +10.4 ps with
-ideal clocks, 89,332 cells, every chain on its own port in the floorplan
-check, and the shift simulation through all 16 chains passed. Its tree stage
+ideal clocks and 89,332 cells. On the side build's placed database the
+floorplan check found every chain ending on its own port, the shift
+simulation through all 16 chains passed, and the comparator of
+``u_reduce0.vertical_last_q`` read a tie cell where the fault had put
+``scan_out_buffer_9``. Its tree stage
 (cts-8) brought the seven macros to 322.1 to 338.9 ps against a register
 mean of 327.1 ps, with setup +15.9 ps and hold +4.4 ps on estimates.
 
