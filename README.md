@@ -18,8 +18,9 @@ with +36.1 ps of setup at SS and +1.1 ps of hold at FF. That sign-off also
 found a fault that the new placement step had made in the netlist (the tied
 scan outputs shared a constant net with logic), so `equiv`, `rtl`,
 `gatesim`, `power` and `ir` failed there. The fault is fixed (commit
-30f00f4, `runs/third_pass.rst`), and a recorded run of the fixed flow from a
-clean checkout is the next step. `signoff/pending` is empty, because every
+30f00f4, `runs/third_pass.rst`). A recorded run of the fixed flow from a
+clean checkout stopped at global route on a hold margin that was then put
+back, so no recorded run covers the third pass yet. `signoff/pending` is empty, because every
 miss of signoff-2 is fixed at its cause and the side build's misses all came
 from the one fault.
 
@@ -95,11 +96,14 @@ Open:
   simulation passes, and the comparator of `u_reduce0.vertical_last_q` reads
   a tie cell again. Its recorded run from a clean checkout, with its
   `equiv`, `rtl`, `gatesim`, `ir` and `power` results, has not been made.
-- Global route now keeps 15 ps of hold margin (commit 9b7a3a7) so that the
-  ECO stage should find no hold buffer to add; that setting has not been
-  through a full build. Hold at FF in the side build was +1.1 ps after the
-  ECO stage's 142 buffers, less than the 4 to 6 ps that flat timing at a top
-  can take (`doc/integration.rst`).
+- A clean-clone run of the fixed flow with 15 ps of hold margin at global
+  route stopped there: hold repair reached the 5% buffer cap (RSZ-0060).
+  The margin is back at 5 ps (commit ad0b586), as in the side build, whose
+  ECO stage buffered 142 endpoints and routed the block again (55 minutes).
+  The fixed flow has run through the tree stage; routing and sign-off of it
+  are the next step.
+- Hold at FF in the side build was +1.1 ps after the ECO stage, less than
+  the 4 to 6 ps that flat timing at a top can take (`doc/integration.rst`).
 - The integration notes quote the side build, and IR drop from signoff-2.
 - Release 1.0 is not declared: it needs the recorded run and `signoff run
   --release` on it.
