@@ -114,8 +114,10 @@ Open:
   under the same load, the old and new bench programs took 39.0 s and
   26.5 s for the twelve runs.
 
-`signoff/pending` is empty: no miss of a recorded run is left whose cause
-has not been fixed, and no check is listed with a `tool:` reason.
+`signoff/pending` lists the three misses of signoff-2 and the five checks
+that the side build's fault failed or stopped, each with its figure, its fix
+and the build that last judged it. They stay there until a recorded run
+passes them. No check is listed with a `tool:` reason.
 
 The block is flat, so the sign-off's flat timing across a hierarchy has
 nothing to judge.
