@@ -16,12 +16,12 @@ built through sign-off in a side build (not recorded), where `slack`,
 `clocks`, `electrical`, `drc`, `lvs` and the rest of the layout checks passed
 with +36.1 ps of setup at SS and +1.1 ps of hold at FF. That sign-off also
 found a fault that the new placement step had made in the netlist (the tied
-scan outputs shared a constant net with logic), so `equiv`, `rtl`,
-`gatesim` failed there. The fault is fixed (commit
-30f00f4, `runs/third_pass.rst`). A recorded run of the fixed flow from a
-clean checkout stopped at global route on a hold margin that was then put
-back, so no recorded run covers the third pass yet. `power` and `ir` could
-not run there, because they simulate the workload on that netlist.
+scan outputs shared a constant net with logic), so `equiv`, `rtl` and
+`gatesim` failed there, and `power` and `ir` could not run, because they
+simulate the workload on that netlist. The fault is fixed (commit 30f00f4,
+`runs/third_pass.rst`). A recorded run of the fixed flow from a clean
+checkout stopped at global route on a hold margin that was then put back,
+so no recorded run covers the third pass yet.
 
 ## Targets and results
 
