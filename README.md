@@ -45,7 +45,7 @@ build's distance to the target. The run table is in `runs/index.rst`.
 | outline | 1.5:1, 54% at the start, die 33,240 to 33,250 um2 | 223.452 x 148.770 um | 223.452 x 148.770 um (33,243 um2), 54.0% at synthesis, 58.3% routed | | sign-off `placement`, `goals`, `scripts/check_targets.tcl` |
 | SLVT share | at most 32% of cells | 3.8% | 3.7% (3,668 of 98,161) | 28.3 points | `scripts/check_targets.tcl` |
 | insertion delay at SS, `clk` | at most 350 ps | 341.6 ps | 325.8 ps latest, 299.1 ps mean | 24.2 ps | `scripts/check_targets.tcl` |
-| insertion delay at SS, `ctrl_clk` | at most 420 ps | 318.2 ps | 271.9 ps latest, 2.3 ps spread over 195 pins | 148.1 ps | `scripts/check_targets.tcl` |
+| insertion delay at SS, `ctrl_clk` | at most 420 ps | 318.2 ps | 271.9 ps latest, 3.3 ps spread over 195 pins | 148.1 ps | `scripts/check_targets.tcl` |
 | core skew at SS | at most 80 ps | 79.5 ps | 60.9 ps | 19.1 ps | `scripts/check_targets.tcl` |
 | clock-pin slew at TT | at most 60 ps | 136.8 ps at `u_csr.ctrl_rst_q` (missed) | 31.7 ps worst | 28.3 ps | sign-off `clocks` |
 | port skew at SS | sign-off's limits | pass | `clk` 18.6 ps (limit 47.1), `ctrl_clk` 1.3 ps (limit 94.1) | 28.5 ps | sign-off `clocks` |
@@ -58,7 +58,7 @@ build's distance to the target. The run table is in `runs/index.rst`.
 | line and branch coverage | at least 90% | pass | 99.9% and 99.4% | 9.9 and 9.4 points | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | pass | 90% (27 of 30), 95% (19 of 20) | 5 and 25 points | sign-off `mutants` |
 | equivalence | final netlist against synthesis and RTL | pass | failed (scan-output fault) | | sign-off `equiv`, `rtl` |
-| random backpressure | bit-exact, no pixel lost or repeated | pass | 12,288 in and 11,520 out in each seed, equal to the model; `m_axis_tready` low 50.3% and 49.1% of cycles, longest stall 447 and 408 cycles (RTL) | | sign-off `bench`, `runs/backpressure.rst` |
+| random backpressure | bit-exact, no pixel lost or repeated | pass | 12,288 in and 11,520 out in each seed, equal to the model; `m_axis_tready` low 50.3% and 49.1% of cycles, longest stall 447 and 408 cycles (RTL and synthesised netlist) | | sign-off `bench`, `runs/backpressure.rst` |
 | stall and broadcast nets | worst setup at SS and tree depth reported | +70.2 ps worst (coarse reciprocal), advance trees 2 to 3 deep | not run | | `scripts/report_broadcast.tcl`, `runs/broadcast.rst` |
 
 ## What is closed and what is open
