@@ -42,6 +42,7 @@ eco-1     382aacd ECO          +31.2               -6.8               0         
 place-6   3badd4a placement    +10.4    0                                 17,176 um2    third_pass.rst
 cts-8     3badd4a clock tree   +15.9    0          +4.4                   18,440 um2    third_pass.rst
 grt-5     3badd4a global route +15.1                                                    third_pass.rst
+grt-6     ad0b586 global route +15.1    0          +5.0      0                          third_pass.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -70,3 +71,6 @@ SIGNOFF_ARGS=--record``); a side build of the same commit gave the same
 placement. grt-5's setup figure is after setup repair; its hold repair, with
 a margin of 15 ps, stopped at the buffer cap (RSZ-0060) and the run ended
 there.
+grt-6 is the side build ``build/flow4`` of the fixed flow from the same
+placement and tree (cts-8's figures repeated there exactly), with the hold
+margin back at 5 ps.

@@ -170,9 +170,11 @@ the cells::
 The margin is back at 5 ps (commit ad0b586), as in the side build, where the
 ECO stage buffered the 142 endpoints that the extraction showed and the
 sign-off then passed hold at every corner (+1.1 ps at FF). The run left no
-recorded result. The fixed flow has been through placement in two builds and
-through the tree and global route in a side build (below), not yet through
-routing and sign-off.
+recorded result. In the side build ``build/flow4`` the fixed flow with the
+5 ps margin then went through the tree (same figures as cts-8) and global
+route (grt-6): no overflow, setup +15.1 ps and hold +5.0 ps on the routes'
+estimates, 127 cells added by repair in 304 s. It has not been through
+detailed routing and sign-off.
 
 Runs
 ----

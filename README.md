@@ -99,8 +99,9 @@ Open:
   route stopped there: hold repair reached the 5% buffer cap (RSZ-0060).
   The margin is back at 5 ps (commit ad0b586), as in the side build, whose
   ECO stage buffered 142 endpoints and routed the block again (55 minutes).
-  The fixed flow has run through the tree stage; routing and sign-off of it
-  are the next step.
+  The fixed flow has run through global route in a side build (grt-6: no
+  overflow, setup +15.1 ps, hold +5.0 ps on estimates); routing and sign-off
+  of it are the next step.
 - Hold at FF in the side build was +1.1 ps after the ECO stage, less than
   the 4 to 6 ps that flat timing at a top can take (`doc/integration.rst`).
 - The integration notes quote the side build, and IR drop from signoff-2.
