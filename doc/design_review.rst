@@ -9,10 +9,13 @@ R17 from a second reading of the plan. Each of those was tested on the design
 as it then stood (commit b922f1e).
 
 Every bench run named below passed on the RTL and on the synthesised and final
-netlists in the recorded run signoff-2 (sign-off ``bench`` and ``gatesim``).
-The third-pass side build (``runs/third_pass.rst``) passed
-every run on the RTL with the faster testbench; its final netlist carried the
-scan-output fault and is no evidence for any row.
+netlists in the recorded run signoff-3 (sign-off ``bench`` and ``gatesim``,
+the netlists from three random starts and from all ones), as it had in the
+earlier run signoff-2. The unrecorded sign-off of the side build of the third
+pass is no evidence for any row, because its final netlist carried the
+scan-output fault described in the run record of the third pass. The flow of
+run signoff-3 carries the fix, and its equivalence check proved every
+register of the final netlist equal to the synthesised one.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +34,8 @@ scan-output fault and is no evidence for any row.
      - ``u_l1_line`` holds only the ``G1`` rows, one column a word. ``L1`` x3
        and ``G1'`` x2 take the 64 spare words of the fine delay macros. Every
        macro has a word layout and a schedule for each kind of row.
-     - Memory schedules in the specification; bench run ``workload``
-       (throughput figure).
+     - Memory schedules in the specification; bench run ``workload`` in run
+       signoff-3 (24,576 input pixels in 24,576 cycles).
    * - R2
      - Stripes at W = 256 followed by one at W = 208. The deep stages still
        need the old frame's tail while the narrow frame's rows enter, and the
@@ -41,14 +44,14 @@ scan-output fault and is no evidence for any row.
      - A frame of another width waits with ``s_axis_tready`` low while blank
        rows of the old width drain the old frame.
      - Bench run ``widths,gaps`` (256, 208, 256), bit-exact, on the RTL and
-       on both netlists (sign-off gatesim, runs signoff-1 and signoff-2).
+       on both netlists in run signoff-3, as in runs signoff-1 and signoff-2.
    * - R3
      - Core reset while idle, during a stall or at power-up: every clock gate
        is closed, so gated registers keep stale state.
      - high
      - Every clock-gate enable is ``advance | reset_active``.
-     - Bench run ``reset_core`` (idle, stall, mid-frame);
-       ``scripts/reset_sim.sh`` (four-state).
+     - Bench run ``reset_core`` (idle, stall, mid-frame) in run signoff-3;
+       ``scripts/reset_sim.sh`` (four-state) in the make of run signoff-3.
    * - R4
      - ``rst_n`` is registered on entry, so ``s_axis_tready`` stays high for
        a cycle after the reset is sampled and a pixel is lost; on AXI4-Lite a
@@ -57,7 +60,7 @@ scan-output fault and is no evidence for any row.
      - Every handshake output is gated by the reset entry register. The
        interface specification gives the cycle in which each port accepts
        again.
-     - Bench runs ``reset_core`` and ``reset_ctrl``.
+     - Bench runs ``reset_core`` and ``reset_ctrl`` in run signoff-3.
    * - R5
      - A read in cycle t and a stall in t+1. The macro's output is valid only
        in t+1, so a register frozen with the pipeline loses the word.
@@ -65,37 +68,39 @@ scan-output fault and is no evidence for any row.
      - The wrapper loads its read-data register on the edge after every read,
        whatever ``advance`` is. Our macro models drive X without ``ce``.
      - Bench runs ``backpressure`` (stalls in every phase of the column
-       period) and ``patterns,waiting``.
+       period) and ``patterns,waiting`` in run signoff-3.
    * - R6
      - A full filter for each level: the level-1 filter is busy 25% of the
        time and the level-2 filter 6%.
      - medium
      - One filter for ``L0`` and one shared by ``L1`` and ``G2`` in fixed
        slots.
-     - Cell count by module at the first synthesis (run record of the first
-       synthesis).
+     - Cell count by module at the first synthesis (run synth-2, in the run
+       record of the first synthesis).
    * - R7
      - ``L1'(4)`` needs ``G2'(3)``, ready after input row 23, not 21.
      - medium
      - ``L1'(j)`` and ``G1'(j)`` at ``2j + 15``.
-     - Row latency table; bench run ``workload`` bit-exact.
+     - Row latency table; bench run ``workload`` bit-exact in run signoff-3.
    * - R8
      - H = 64 and a ``tuser`` at row 10: three frames in flight. A ``tlast``
        at column 100 of 256 shifts every row boundary.
      - medium
      - Early frames are completed with zero rows, short lines padded, long
        lines cut, each with a sticky status bit.
-     - Bench run ``errors``.
+     - Bench run ``errors,strays`` (test ``errors``) in run signoff-3.
    * - R9
      - With ``scan_en`` held at 1 in the flow, no edge passes a clock gate, so
        shift hold is not repaired.
      - medium
      - The flow's constraints leave ``scan_en`` free; sign-off's modes hold it.
-     - Shift-mode hold in the sign-off runs of the first and second passes
-       (signoff-1: worst -4.2 ps on ``rst_n``; signoff-2: worst -4.1 ps into
-       the delay line macro; each the same path as in ``func``, no shift
-       path), and ``scripts/scan_sim.sh`` through all 16 chains of the final
-       database (``runs/first_pass.rst``, ``runs/second_pass.rst``).
+     - Shift-mode hold in run signoff-3: worst +3.5 ps at FF and +4.8 ps at
+       SS, on the same paths as in ``func`` and on no shift path. The earlier
+       runs missed hold on ``func`` paths alone (signoff-1: -4.2 ps on
+       ``rst_n``; signoff-2: -4.1 ps into the delay line macro).
+       ``scripts/scan_sim.sh`` passed through all 16 chains of the final
+       database in the make of run signoff-3, as in the first and second
+       passes.
    * - R10
      - At three levels an output pixel reaches about 17 raw columns to each
        side, past the 8-column apron, so adjacent stripes can differ at the
@@ -117,7 +122,8 @@ scan-output fault and is no evidence for any row.
      - Rows take at least 128 cycles: blank columns with ``s_axis_tready``
        low pad narrow rows. Stripes of 128 pixels and more run at one pixel a
        cycle.
-     - Bench runs ``small`` and ``tall`` (W = 24, 28), bit-exact.
+     - Bench runs ``small,saturate,narrow`` (test ``small``, W = 24, 28) and
+       ``tall``, bit-exact in run signoff-3.
    * - R13
      - A receiver that holds ``m_axis_tready`` low until it sees
        ``m_axis_tvalid``. With ``ready_q`` loaded from ``tready`` alone, the
@@ -127,7 +133,7 @@ scan-output fault and is no evidence for any row.
        runs while no beat waits. Two buffer entries still cover the beat in
        flight (commit 7bc8f31).
      - Bench run ``patterns,waiting`` (test ``waiting``): a hang on b922f1e,
-       bit-exact after the fix.
+       bit-exact after the fix and in run signoff-3.
    * - R14
      - Two reads of one macro on successive advances, then a stall. A read
        register that ignores the stall would load the second word over the
@@ -138,7 +144,7 @@ scan-output fault and is no evidence for any row.
        the read and its held copy after that.
      - Bench run ``patterns,waiting`` (test ``patterns``): fixed ``tready``
        patterns 1,1,0, 1,1,1,0 and 1,0, and single drops at every column;
-       passes on both RTLs.
+       passes on both RTLs and in run signoff-3.
    * - R15
      - Frames of one width with idle gaps of 1 to 17 rows between them, so
        the level-1 and level-2 rows of the two frames fall in rows of
@@ -148,7 +154,8 @@ scan-output fault and is no evidence for any row.
        field by field, with ring tags that count only frame rows, so rows of
        the two frames never share a write.
      - Bench run ``widths,gaps`` (test ``gaps``): 25 frames, gaps of 0 to 17
-       row periods and six that end inside a blank row; passes on both RTLs.
+       row periods and six that end inside a blank row; passes on both RTLs
+       and in run signoff-3.
    * - R16
      - After a core reset in mid-frame the upstream goes on with the rest of
        the frame without ``tuser``; a frame may also carry ``H + 1`` rows.
@@ -156,7 +163,8 @@ scan-output fault and is no evidence for any row.
      - The interface now states that the block is between frames after a
        core reset, and that such pixels are taken within ``P - 1`` cycles and
        discarded, with no ``STATUS`` bit. The design already behaved so.
-     - Bench run ``errors,strays`` (test ``strays``); passes on both RTLs.
+     - Bench run ``errors,strays`` (test ``strays``); passes on both RTLs and
+       in run signoff-3.
    * - R17
      - W = 24: the ``L0`` ring of 14 rows is overwritten before the fine
        filter reads it, if a row lasts 24 cycles.
@@ -165,4 +173,5 @@ scan-output fault and is no evidence for any row.
        derives each ring's margin between its last read and the write that
        replaces it (``P - 1`` cycles for ``L0``).
      - Bench run ``small,saturate,narrow`` (test ``narrow``): widths 24 to
-       40 and around 128, back to back, with and without stalls.
+       40 and around 128, back to back, with and without stalls, in run
+       signoff-3.

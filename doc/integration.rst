@@ -8,13 +8,16 @@ needs to place the two instances and to close timing, power and test around
 them. The ports, registers and frame rules are in the interface
 specification, and the arithmetic and pipeline in the specification.
 
-Unless a section names another run, every figure below comes from the side
-build of the third pass (build/flow3, sign-off not recorded). Its netlist
-carries the scan-stitching fault described in "Third pass: closure of the
-signoff-2 misses" (section "Placement time, and a fault it made"), so we take
-no functional result from it, and its views must not go to the top. Its
-timing, power-grid and pin figures are usable, and the recorded sign-off run
-will replace them.
+Unless a section names another run, every figure below comes from run
+signoff-3, the recorded sign-off of commit 1841acb. It passed, with 28 checks
+passed and the other six not applicable. In that run the final netlist was
+proved equal to the synthesised netlist on all 62 compared outputs and the
+next states of all 10,932 registers, and equal to the RTL on the same 62
+outputs. Against the RTL, 11,122 of 11,197 register next states were proved,
+and the other 75 compare points rest on 64 random runs of 20,000 cycles with
+no difference. Both proofs hold ``scan_en`` at 0 and leave out the 16
+``scan_out`` ports. The 12 bench runs passed on the synthesised and on the
+final netlist, each from three random starting states and from all ones.
 
 The fakeram Liberty files are typical-only views. Every setup or hold figure
 on a path into or out of a macro is therefore an estimate, and so are the
@@ -73,10 +76,10 @@ have been read back:
 - each SDC must read against the netlist at its corner without a warning.
 
 A warning while the netlist, a SPEF, an SDC or the abstract is read stops
-the step. On a copy of the
-side build's database, ``make views`` took 12 minutes at two threads. The LEF
-had 184 signal pins, each Liberty file 184 pins and 264 timing arc sets, and
-all six SDC files read without a warning.
+the step. In run signoff-3, ``make views`` took 482 s at eight threads, and
+the three SPEF files came from the sign-off extraction. The LEF had 184 signal
+pins, each Liberty file 184 pins and 264 timing arc sets, and all six SDC
+files read without a warning.
 
 Outline and pins
 ----------------
@@ -87,8 +90,7 @@ edge. The pin shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5,
 0.069 x 0.032 um on M6 and 0.032 x 0.069 um on M7.
 
 Pin positions are pin centres in um from the origin along the edge, read
-from the final database of the side build of the third pass (build/flow3,
-sign-off not recorded):
+from the abstract of run signoff-3 and checked against its final DEF:
 
 ======================================== ====== ======== ========================== ============
 ports                                    edge   layer    position                   pitch
@@ -109,9 +111,9 @@ In the group of ``rst_n``, ``scan_en`` and ``scan_out``, the bits
 ``scan_out[9:2]`` are on M5 and the other ten ports on M7.
 
 The pin placer does not keep the bit order within a group, so the top must
-take the order from the LEF of the recorded run. In the side build it was,
-from south to north on the west and east edges and from west to east on the
-north and south edges::
+take the order from the LEF that it is given. In run signoff-3 it is, from
+south to north on the west and east edges and from west to east on the north
+and south edges::
 
    west   s_axis_tdata[0] [6] [9] [2] s_axis_tready s_axis_tdata[7] [3] [1]
           s_axis_tvalid s_axis_tdata[4] [5] s_axis_tuser s_axis_tdata[8]
@@ -149,7 +151,7 @@ Each edge serves one neighbour:
   The control reset enters here because its entry register is placed next to
   its pin. On the south edge it ended a long leaf of the ``ctrl_clk`` tree,
   and its clock slew was 136.8 ps at TT against the 60 ps limit (run
-  signoff-2).
+  signoff-2). On the north edge it is 17.8 ps at TT in run signoff-3.
 - South: both clocks in the middle, the core reset and the scan ports.
 
 The inputs ``s_axis_tdata[15:10]`` and ``axil_wdata[31:30]`` have no load in
@@ -168,43 +170,47 @@ taken to meet at the ports, and the block has no synchroniser between the
 domains.
 
 The crossings bound how far the two edges may part. Worst slacks across them
-in functional mode, from STA sessions at each corner on the side build of the
-third pass (build/flow3, sign-off not recorded) with its sign-off extraction:
+in functional mode, from STA sessions at each corner on the final database of
+run signoff-3 with its sign-off extraction:
 
 =========================== ========== ========== ========== ==========
 crossing                    hold SS    hold TT    hold FF    setup SS
 =========================== ========== ========== ========== ==========
-``ctrl_clk`` to ``clk``     +35.9 ps   +15.4 ps   +1.1 ps    +407.9 ps
-``clk`` to ``ctrl_clk``     +74.2 ps   +63.9 ps   +57.1 ps   +245.0 ps
+``ctrl_clk`` to ``clk``     +39.5 ps   +22.2 ps   +5.1 ps    +191.0 ps
+``clk`` to ``ctrl_clk``     +82.7 ps   +68.0 ps   +49.9 ps   +230.5 ps
 =========================== ========== ========== ========== ==========
 
-The worst hold path from ``ctrl_clk`` runs from ``u_csr.level_q[1][16]`` to
-``u_stream_in.g_entry[0].entry_q[68]`` at every corner. The worst path into
-``ctrl_clk`` starts at ``scan_in[2]``, which is timed on ``clk``, and ends at
-the scan input of ``u_csr.level_q[1][5]``. ``ctrl_clk`` may therefore reach
-its port up to 57 ps after ``clk`` reaches its own, but not more than 1.1 ps
-before it. These limits are arithmetic on the FF slacks and were not run with
-shifted clocks.
+The worst hold path from ``ctrl_clk`` runs from ``u_csr.write_data_q[29]`` to
+``u_filter_fine.g_table[0].g_entry[19].entry_q[5]`` at SS and TT, and from
+``u_csr.level_q[1][7]`` to ``u_stream_in.g_entry[1].entry_q[59]`` at FF. The
+worst setup path from ``ctrl_clk`` ends at ``scan_out[2]``, the output of the
+``ctrl_clk`` chain, which is timed on ``clk``. The worst hold path into
+``ctrl_clk`` runs from ``u_stream_in.sticky_q[2]`` to ``u_csr.irq_q`` at TT
+and FF. At SS, and for setup, it starts at ``scan_in[2]``, which is timed on
+``clk``, and ends at the scan input of ``u_csr.level_q[1][5]``. ``ctrl_clk``
+may therefore reach its port up to 49 ps after ``clk`` reaches its own, but
+not more than 5 ps before it. These limits are arithmetic on the FF slacks
+and were not run with shifted clocks.
 
 The top's tree is balanced on 350 ps at SS at every ISP block, and the block
 must stay at or under 350 ps for ``clk`` and 420 ps for ``ctrl_clk``. The
 project measures insertion as the latest late arrival at any register or
-macro clock pin at SS (``scripts/check_targets.tcl``). On a copy of the final
-database of the side build of the third pass (build/flow3, sign-off not
-recorded), extracted with the platform's rcx rules:
+macro clock pin at SS (``scripts/check_targets.tcl``). That check ran in the
+same make as run signoff-3, on its final database extracted with the
+platform's rcx rules:
 
 ============ ================ ============= ================ ============ ======
 clock        latest           mean          earliest         pins         limit
 ============ ================ ============= ================ ============ ======
-``clk``      325.8 ps         299.1 ps      264.9 ps         10,744       350 ps
-``ctrl_clk`` 271.9 ps         270.5 ps      268.6 ps         195          420 ps
+``clk``      316.5 ps         295.2 ps      263.6 ps         10,744       350 ps
+``ctrl_clk`` 278.4 ps         276.2 ps      274.5 ps         195          420 ps
 ============ ================ ============= ================ ============ ======
 
-The margin is 24.2 ps for ``clk``, whose skew is 60.9 ps against 80. The
+The margin is 33.5 ps for ``clk``, whose skew is 52.8 ps against 80. The
 seven macro clock pins load the tree with the pin capacitance of the
 typical-only views, so their arrivals are estimates.
 
-For balancing at every corner, the sign-off timing of the same build reports
+For balancing at every corner, the sign-off timing of run signoff-3 reports
 the arrival at each register clock pin midway between early and late, and
 each Liberty model carries a minimum and a maximum clock tree path on its
 clock pins:
@@ -213,17 +219,16 @@ clock pins:
 corner ``clk`` registers           ``ctrl_clk`` registers      ``clk`` Liberty    ``ctrl_clk`` Liberty
        (earliest / mean / latest)  (earliest / mean / latest)  (min / max, rise)  (min / max, rise)
 ====== =========================== =========================== ================== ====================
-SS     248.0 / 279.5 / 305.3 ps    252.6 / 254.2 / 255.5 ps    223.0 / 289.3 ps   224.4 / 234.3 ps
-TT     190.8 / 214.7 / 229.7 ps    189.4 / 191.1 / 192.4 ps    175.1 / 220.5 ps   172.8 / 180.5 ps
-FF     158.4 / 178.7 / 193.3 ps    152.6 / 154.3 / 155.8 ps    147.9 / 185.9 ps   141.7 / 148.3 ps
+SS     246.7 / 275.8 / 298.1 ps    258.1 / 259.6 / 261.6 ps    222.2 / 279.8 ps   229.0 / 239.5 ps
+TT     189.6 / 211.8 / 230.7 ps    194.2 / 195.5 / 197.4 ps    174.1 / 219.4 ps   177.0 / 185.0 ps
+FF     157.8 / 176.3 / 193.5 ps    156.9 / 158.2 / 160.2 ps    147.2 / 186.1 ps   145.6 / 152.4 ps
 ====== =========================== =========================== ================== ====================
 
 The register figures cover 10,737 ``clk`` and 195 ``ctrl_clk`` pins and leave
 out the macros. The Liberty figures come from the models that ``make views``
-wrote from the side build of the third pass (build/flow3, sign-off not
-recorded), with an ideal edge at the clock port. The port budgets count from
-the register nearest the mean (see Port timing), so a top that balances on
-the mean register arrival keeps the budgets as written.
+wrote in run signoff-3, with an ideal edge at the clock port. The port
+budgets count from the register nearest the mean (see Port timing), so a top
+that balances on the mean register arrival keeps the budgets as written.
 
 Port timing
 -----------
@@ -247,62 +252,66 @@ a ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF. In shift mode both clo
 run at 10 ns, ``ctrl_clk`` is divided by one, ``scan_en`` is held at 1 and
 every port has 4000 ps in and out.
 
-The view SDCs resolve the budgets against these registers and arrivals, from
-the side build of the third pass (build/flow3, sign-off not recorded):
+The view SDCs of run signoff-3 resolve the budgets against these registers
+and arrivals:
 
 ====== ============ ============================================================ ========== ==========
 corner clock        reference register                                           early (ps) late (ps)
 ====== ============ ============================================================ ========== ==========
-SS     ``clk``      ``u_filter_fine.g_table[0].g_entry[18].entry_q[1]``          259.672    299.345
-SS     ``ctrl_clk`` ``u_csr.level_q[2][9]``                                      237.867    270.496
-TT     ``clk``      ``u_filter_coarse.g_unit[0].u_weight.scaled_carry_s3[10]``   199.983    229.433
-TT     ``ctrl_clk`` ``u_csr.write_addr_q[9]``                                    179.117    202.994
-FF     ``clk``      ``u_fine_window.pair_q[72]``                                 166.809    190.555
-FF     ``ctrl_clk`` ``u_csr.level_q[1][4]``                                      144.822    163.764
+SS     ``clk``      ``u_lap_delay.below_word_q[9]``                              256.259    295.288
+SS     ``ctrl_clk`` ``u_csr.irq_enable_q[2]``                                    243.058    276.181
+TT     ``clk``      ``u_remosaic.taps_q[11]``                                    197.313    226.244
+TT     ``ctrl_clk`` ``u_csr.height_q[8]``                                        183.334    207.737
+FF     ``clk``      ``u_lap_delay.lap_delay_q[315]``                             164.520    187.989
+FF     ``ctrl_clk`` ``u_csr.rdata_q[2]``                                         148.575    167.921
 ====== ============ ============================================================ ========== ==========
 
 At SS, for example, the input stream's ``set_input_delay -max`` is
-425 + 299.345 = 724.345 ps, and the output stream's ``set_output_delay -max``
-is 470 - 299.345 = 170.655 ps.
+425 + 295.288 = 720.288 ps, and the output stream's ``set_output_delay -max``
+is 470 - 295.288 = 174.712 ps.
 
-With these budgets the ports of the same build have the following worst
-slacks in functional mode, from its sign-off timing reports:
+With these budgets the ports have the following worst slacks in functional
+mode, from the same STA sessions on run signoff-3. Their worst setup and hold
+slacks at each corner equal those of the sign-off timing.
 
 ====== ================= ================= =================== ==================
 corner inputs, setup     inputs, hold      outputs, setup      outputs, hold
 ====== ================= ================= =================== ==================
-SS     +52.5 ps          +16.6 ps          +150.1 ps           +98.3 ps
-TT     +167.5 ps         +12.3 ps          +225.8 ps           +65.9 ps
-FF     +228.4 ps         +4.8 ps           +263.7 ps           +47.1 ps
+SS     +79.7 ps          +4.8 ps           +140.1 ps           +95.4 ps
+TT     +187.0 ps         +8.8 ps           +222.4 ps           +64.8 ps
+FF     +242.2 ps         +4.5 ps           +269.4 ps           +46.1 ps
 ====== ================= ================= =================== ==================
 
 The tightest input for setup is ``s_axis_tvalid`` (into
-``u_stream_in.valid_output_copy_q``), and for hold at FF it is
-``axil_wdata[20]``.
+``u_stream_in.valid_output_copy_q``) at every corner. For hold it is
+``rst_n`` (into its entry register ``rst_q``) at SS and TT, and
+``s_axis_tdata[6]`` at FF.
 
 Hold margin at the top
 ----------------------
 
 Flat timing of a block inside a top has been seen 4 to 6 ps worse in hold
 than the block timed alone. The top can take only the hold margin that the
-block leaves. In the side build of the third pass (build/flow3, sign-off not
-recorded), functional mode:
+block leaves. In run signoff-3, functional mode, from its sign-off timing:
 
 ====== ============ ================ ================ =================
 corner worst hold   endpoints within endpoints within endpoints within
                     4 ps             6 ps             10 ps
 ====== ============ ================ ================ =================
-SS     +15.2 ps     0                0                0
-TT     +7.5 ps      0                0                11
-FF     +1.1 ps      19               362              2,928
+SS     +4.8 ps      0                1                2
+TT     +8.8 ps      0                0                3
+FF     +3.5 ps      6                373              2,976
 ====== ============ ================ ================ =================
 
-There are 23,344 endpoints. At FF the block leaves 1.1 ps, so a flat top
-would miss hold on up to 362 of them. Until the block shows at least +6 ps of
-hold at FF, the top must time it through its Liberty models and not flat. The
-side build was routed with 5 ps of hold margin at global route, and the flow
-now keeps 15 ps. The worst FF endpoints include macro address pins
-(``u_fine_window.u_fine_line0`` at +3.4 ps), whose figures are estimates.
+There are 23,414 endpoints. At FF the block leaves 3.5 ps, so a flat top
+would miss hold on up to 373 of them. Until the block shows at least +6 ps of
+hold at FF, the top must time it through its Liberty models and not flat. At
+SS and TT the worst endpoint is the entry register of ``rst_n``, whose slack
+rests on the 0 ps minimum input delay, so the top's own reset path sets it.
+Run signoff-3 was routed with 5 ps of hold margin at global route, and the
+ECO stage then buffered 164 endpoints that were within 3 ps of a hold miss at
+FF. The FF endpoints within 6 ps include five macro data and address pins
+(``u_lap_delay.u_lap_delay1`` at +4.9 ps), whose figures are estimates.
 
 Power
 -----
@@ -326,13 +335,11 @@ M8, M9 mesh, block pins on M9        1.6 um    12 um
 ====== ============================= ========= =========
 
 The static IR-drop budget is 3% on each rail at SS, from the top's supply to
-every cell. The block alone used 2.10% on ``VDD`` (13.3 mV) and 1.63% on
-``VSS`` (10.3 mV) in run signoff-2, which had the same grid. This leaves
-0.90% on ``VDD`` and 1.37% on ``VSS`` for the top's grid down to our M9 pins.
-The side build's ``ir`` check could not run, because it simulates the
-workload on the final netlist, which failed there. Both figures are
-estimates, as the block's power (81.5 mW at SS in signoff-2) rests on the
-typical-only SRAM views.
+every cell. The block alone used 2.10% on ``VDD`` (13.2 mV) and 1.63% on
+``VSS`` (10.3 mV), with ideal supplies at its M9 pins. This leaves 0.90% on
+``VDD`` and 1.37% on ``VSS`` for the top's grid down to our M9 pins. Both
+figures are estimates, as the block's power (81.3 mW at SS on the workload
+run) rests on the typical-only SRAM views.
 
 Resets
 ------
@@ -354,12 +361,18 @@ Every flip-flop is a scan flop, and 16 chains run from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, each within one clock domain, so no lockup latch is
 needed. The stitching stage shares the chains among the domains by flop count, cuts
 each domain into vertical stripes, and gives the stripes, from west to east,
-the scan port pairs in their order along the south edge. In the
-stitching report of the side build of the third pass (build/flow3, sign-off
-not recorded), chain 2 holds the 195 ``ctrl_clk`` flops, and the other 15
-chains hold the 10,737 ``clk`` flops, 715 or 716 each. Which chain falls on
-``ctrl_clk`` depends on placement, so the tester must take the chain map from
-the recorded run. No shift result is taken from the side build.
+the scan port pairs in their order along the south edge. In the stitching
+report of run signoff-3, chain 2 holds the 195 ``ctrl_clk`` flops, and the
+other 15 chains hold the 10,737 ``clk`` flops, 715 or 716 each. Which chain
+falls on ``ctrl_clk`` depends on placement, so the tester must take the chain
+map from the run that made its views.
+
+The sign-off proofs do not cover shift. In the same make as run signoff-3, a
+shift simulation of the netlist of its final database
+(``scripts/scan_sim.sh``) passed on all 16 chains. A pseudo-random pattern
+came out of each ``scan_out`` port exactly as many edges after it went in as
+the chain has flops. It comes out inverted on chains 0, 2, 5 and 14, so the
+tester must take the polarity of each chain along with the map.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of
 every clock gate. The top holds it at 0 in functional mode. In shift mode it

@@ -456,6 +456,12 @@ die                            223.452 x 148.770 um (33,243 um2)
 margin, die to core            2.16 um (8 rows)
 ============================== ==================================
 
+In run signoff-3 the floorplan check found 54.0% of the core used at
+synthesis and 54.3% after placement. The final layout of that run has this
+die and core and 5,287 um2 of macros. Its standard cells, with the clock tree
+and the repair and hold buffers, cover 13,050 um2, and the sign-off reports
+58.3% utilisation.
+
 Data flows from west to east. The fine line macros stand in the north-west
 and south-west corners and the level lines at a third of the width on the
 north and south edges, all with their pins turned east (MY), towards the raw
@@ -467,21 +473,27 @@ north-east corner above the output pins. Every macro has a 2 um keep-out, and
 rows shorter than 14 um are removed and blocked, because they would hold no
 tap of their own.
 
-==================================== ============== ========
-ports                                edge           layers
-==================================== ============== ========
-``s_axis_*``                         west, middle   M4, M6
-``m_axis_*``                         east, middle   M4, M6
-``axil_*``, ``irq``, ``ctrl_rst_n``  north          M5, M7
-``clk``, ``ctrl_clk``                south, middle  M5, M7
-``rst_n``, scan                      south          M5, M7
-==================================== ============== ========
+==================================== ============== =============
+ports                                edge           pin layers
+==================================== ============== =============
+``s_axis_*``                         west, middle   M4 or M6
+``m_axis_*``                         east, middle   M4 or M6
+``axil_*``, ``irq``, ``ctrl_rst_n``  north          M5 or M7
+``clk``, ``ctrl_clk``                south, middle  M5 or M7
+``rst_n``, scan                      south          M5 or M7
+==================================== ============== =============
+
+The pin placer may use either layer of an edge, and uses both. The supply
+pins are on M9.
 
 The control reset enters among the AXI4-Lite ports, because its entry
 register is placed next to its pin. On the south edge with the core reset it
 stood far from every other ``ctrl_clk`` register, at the end of a long leaf of
 the tree, and its clock slew was 136.8 ps at TT against the 60 ps limit (run
-signoff-2).
+signoff-2). In run signoff-3 the worst clock-pin slew at TT was 47.7 ps, on a
+``u_lap_delay`` register, and the ``ctrl_clk`` port registers arrived within
+2.0 ps of their mean at SS. Every port of that layout lies on the edge given
+in the table.
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps of
 0.12 um on M5 at a 5.4 um pitch that also reach the macros' M4 supply pins,
@@ -492,6 +504,10 @@ climbs one layer at a time. In the first pass the M5 straps met the M8 mesh
 through stacks whose M6 and M7 pads, 1.5 um long across their layers'
 direction, broke the kit's width and enclosure rules, and the drop at the
 south-west macro was 3.08% against 3% on the 24 um mesh (run signoff-1).
+In run signoff-3 the static drop was 2.10% on VDD (13.2 mV, at
+``u_fine_line1``) and 1.63% on VSS (10.3 mV, at ``u_fine_line0``). These are
+estimates, because the power behind them rests on the typical-only SRAM
+models.
 
 Timing budget
 -------------
@@ -504,7 +520,12 @@ clock arrival at its port registers, which leaves about 450 ps for the input
 buffer and wire to the first register, and an output leaves 470 ps before the
 next edge. A macro read takes 218 ps from its clock, 240 ps with the 10%
 derate of its typical-only view, so the wrappers register the read data next
-to the macro.
+to the macro. Because that view is typical only, every slack through a macro
+is an estimate.
+
+In run signoff-3 the worst setup slack at SS was +24.3 ps, inside a fine
+weight unit, and the worst hold slack was +3.5 ps at FF, from the input
+stage's row history to the level-1 window position.
 
 Clocks and resets
 -----------------
@@ -533,6 +554,11 @@ A macro that arrives more than half a stage (12 ps) before the mean register
 arrival at SS gets more buffers, and one that arrives more than half a stage
 after it is fed from one level higher in the tree, so that every macro ends
 within 12 ps of the mean on the tree stage's estimates.
+
+In run signoff-3 the tree stage brought the seven macros to 322.1 to 338.9 ps
+against a register mean of 327.1 ps. On the routed wires of that run at SS the
+latest ``clk`` arrival was 316.5 ps and the skew 52.8 ps, and the latest
+``ctrl_clk`` arrival was 278.4 ps, with a spread of 3.9 ps.
 
 ``rst_n`` and ``ctrl_rst_n`` are synchronous and active low. Each is
 registered once on entry, and that register drives a buffer tree with a full

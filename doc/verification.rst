@@ -120,7 +120,9 @@ twelve runs took 42.1 s (27.1 s in ``tall``) on commit 95e38d8 with the
 machine nearly idle, and 30.6 s (19.1 s in ``tall``) on commit a27258d with
 constant delays, at a load average of about 12. The wall time follows the load, so the two bench
 programs were also run side by side on every entry on the same day: 39.0 s
-against 26.5 s in all, and 23.1 s against 17.1 s for ``tall``.
+against 26.5 s in all, and 23.1 s against 17.1 s for ``tall``. In the recorded
+run signoff-3 the twelve runs took 20.6 s of simulator CPU time, 12.6 s of it
+in ``tall``.
 
 Three checks of these runs have not yet been seen to fail on a bad input: no
 output frame before its input frame, the one-row limit on taking a pixel
@@ -133,12 +135,17 @@ period check on ``+period_ns=1.5``.
 Coverage and mutants
 --------------------
 
-``signoff run --only coverage`` at commit 66c7e96 reached 99.9% of the RTL's
-lines (954 of 955) and 99.4% of its branches (486 of 489), with no exclusion.
-CI runs it. ``signoff run --only mutants`` at commit 7561628 caught 27 of 30 mutants over
-all modules and 19 of 20 in control logic. The run of 2026-12-20 on commit
-a27258d with constant delays in the testbench gave the same coverage and the
-same mutant counts and survivors. Four mutants survive:
+In run signoff-3 the coverage check reached 99.9% of the RTL's lines (954 of
+955) and 99.4% of its branches (486 of 489), with no exclusion. The line not
+reached is line 144 of ``dnr_normalize``, and the branches are at lines 144
+and 149 of ``dnr_normalize`` and line 240 of ``dnr_stream_in``. CI runs the
+same check. The mutant check of run signoff-3 caught 27 of 30 mutants over
+all modules (90%), with two more proved equivalent and one set aside, and 19
+of 20 in control logic (95%). Earlier runs gave the same figures:
+``signoff run --only coverage`` at commit 66c7e96, ``signoff run --only
+mutants`` at commit 7561628, and the run of 2026-12-20 on commit a27258d with
+constant delays in the testbench. Four mutants survive in run signoff-3, the
+same four as in those runs:
 
 ====================================================== ==================================================
 survivor                                               analysis
@@ -178,10 +185,10 @@ A survivor of this draw, bit 12 of ``u_stream_out.head_q`` stuck at 1, set
 ``FRAME_DONE`` on every output beat. The ``concurrent`` run now clears
 ``FRAME_DONE`` at line 4 of frame 1 and reads ``STATUS`` after four more
 output beats. It fails on that mutant with "STATUS reads 00000800 in the
-middle of frame 1 (line 4) after FRAME_DONE was cleared". A fifth survivor of
-an earlier draw, a carry-save bit of a coarse weight unit's square, was
-caught once the ``backpressure`` case carried strong noise and short coarse
-shifts.
+middle of frame 1 (line 4) after FRAME_DONE was cleared", and run signoff-3
+caught it there. A fifth survivor of an earlier draw, a carry-save bit of a
+coarse weight unit's square, was caught once the ``backpressure`` case carried
+strong noise and short coarse shifts.
 
 Other checks
 ------------
@@ -189,28 +196,34 @@ Other checks
 - ``scripts/reset_sim.sh``: a four-state simulation in Icarus of the RTL
   mapped to Yosys generic gates, with every register starting unknown. Both
   resets are held for 32 cycles, and the script fails if any control output
-  is unknown after that. It was seen to fail on a copy of ``dnr_csr`` with one
-  register left without reset. A wrapper copy with ``read_q`` left without
-  reset still passed, because that register reaches only data.
+  is unknown after that. It passed in the make of run signoff-3. It was seen
+  to fail on a copy of ``dnr_csr`` with one register left without reset. A
+  wrapper copy with ``read_q`` left without reset still passed, because that
+  register reaches only data.
 - ``scripts/scan_sim.sh``: writes the netlist of a database, traces each
   chain from ``scan_in[n]`` to ``scan_out[n]``, and shifts a random pattern
   through all 16 chains in Verilator with ``scan_en`` high, cell models built
   from Liberty. Every bit must come out after exactly the chain's length with
   the chain's polarity (each SDFH inverts). On the placed database of run
-  place-2 and on the final database of the first pass (``make signoff`` at
-  commit 35e0b21) all 16 chains pass. It was seen to fail on a copy with one flop's
+  place-2, on the final database of the first pass (``make signoff`` at
+  commit 35e0b21) and on the final database of run signoff-3 all 16 chains
+  pass. In run signoff-3 fifteen ``clk`` chains hold 715 or 716 flops and
+  the ``ctrl_clk`` chain 195. It was seen to fail on a copy with one flop's
   scan enable tied low, one with a chain cut and rejoined, and one with a
   cell that has no model. It proves connection, order and polarity, not hold.
 - ``scripts/check_floorplan.tcl``: holds the placed database to the floorplan
-  and scan targets. It was seen to fail on a database with one macro flipped,
+  and scan targets. It passed all 58 of its checks on the placed database of
+  run signoff-3. It was seen to fail on a database with one macro flipped,
   one pin moved and one chain cut.
 - ``scripts/check_targets.tcl``: insertion delay and skew of each clock at
   SS over every register and macro clock pin, the utilisation of the core and
   the SLVT share of cells, each against its target. A missed target must
   stand in ``signoff/pending`` under its own key, and a key there must name a
-  missed target. It was seen to fail on a placed database (no clock tree) and
-  on the global-route database of run grt-2 while the skew row still stood in
-  the pending list after the skew had been met.
+  missed target. On the final database of run signoff-3 every target was
+  met and ``signoff/pending`` was empty. It was seen to fail on a placed
+  database (no clock tree) and on the global-route database of run grt-2
+  while the skew row still stood in the pending list after the skew had been
+  met.
 
 Known weaknesses
 ----------------
@@ -220,5 +233,13 @@ Known weaknesses
 - The tables are written only between frames in the bench; a write during a
   frame is specified as leaving that frame's output unspecified and is not
   checked.
-- Gate-level simulation of the synthesised and final netlists has not been
-  run yet.
+- Gate-level simulation has no delays (cell models from Liberty), so it
+  shows the function of the netlists and not their timing. In run signoff-3
+  all twelve runs passed on the synthesised and the final netlist, each from
+  three random starts and from all ones.
+- The equivalence checks of run signoff-3 compare the netlists only with
+  ``scan_en`` at 0 and leave out ``scan_out``, which ``scripts/scan_sim.sh``
+  covers. In the comparison of the synthesised netlist with the RTL, 75 of
+  33,810 compare points (register bits of both normalisers, the two
+  vertical reduces and one CSR read bit) rest on 64 random runs of 20,000
+  cycles and not on a proof.

@@ -52,13 +52,25 @@ Netlists
 
 The sign-off's ``gatesim`` check repeats both runs on the synthesised and the
 final netlist, each from three random register starts and from all ones. In
-the third-pass side build (``runs/third_pass.rst``, flow files of commit
-382aacd, sign-off not recorded) all eight runs on the synthesised netlist
-passed with the RTL's figures: 12,288 pixels in and 11,520 out in each, equal
-to the model's, ``m_axis_tready`` low 50.26% (seed 1) and 49.06% (seed 2) of
-the counted cycles, and a longest stall of 447 and 408 cycles. The same runs
-on that build's final netlist failed, with one output pixel off by one in
-line 3 (``expected tdata 19b ..., got tdata 19a``), from the scan-output
-fault that the third pass found and fixed. No recorded run has judged the
-final netlist of the fixed flow yet, so the final-netlist column stays
-unmeasured.
+the recorded run signoff-3 (commit 1841acb) all 16 of these runs passed, and
+every one printed the RTL's figures:
+
+=============================================== ========== ==========
+figure, each netlist and each start             seed 1     seed 2
+=============================================== ========== ==========
+pixels taken at ``s_axis``                      12,288     12,288
+pixels in the case                              12,288     12,288
+pixels delivered at ``m_axis``                  11,520     11,520
+pixels in the model's output                    11,520     11,520
+cycles with ``m_axis_tready`` low               50.26 %    49.06 %
+longest stall (cycles)                          447        408
+=============================================== ========== ==========
+
+The RTL runs of the same sign-off (``bench``) gave the same six figures. The
+figures agree because the bench drives both ports from its own seeded
+generators and the design answers in the same cycles on every netlist.
+
+In the third-pass side build (flow files of commit 382aacd, sign-off not
+recorded) the final netlist's runs had failed on one pixel, from the
+scan-output fault that ``runs/third_pass.rst`` describes. The fixed flow no
+longer makes that fault.

@@ -43,6 +43,12 @@ place-6   3badd4a placement    +10.4    0                                 17,176
 cts-8     3badd4a clock tree   +15.9    0          +4.4                   18,440 um2    third_pass.rst
 grt-5     3badd4a global route +15.1                                                    third_pass.rst
 grt-6     ad0b586 global route +15.1    0          +5.0      0                          third_pass.rst
+place-7   1841acb placement    +10.4    0                                 17,176 um2    third_pass.rst
+cts-9     1841acb clock tree   +15.9    0          +4.4                   18,440 um2    third_pass.rst
+grt-7     1841acb global route +15.1    0          +5.0      0                          third_pass.rst
+route-5   1841acb detail route                               0        0                 third_pass.rst
+eco-2     1841acb ECO          +30.6               -7.5               0                 third_pass.rst
+signoff-3 1841acb sign-off     +24.3               +3.5               0   18,337 um2    third_pass.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -74,3 +80,10 @@ there.
 grt-6 is the side build ``build/flow4`` of the fixed flow from the same
 placement and tree (cts-8's figures repeated there exactly), with the hold
 margin back at 5 ps.
+
+place-7 to signoff-3 are the recorded run of the third pass: ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 1841acb, whose flow files
+are those of ad0b586. Its placement, tree and global route repeated place-6,
+cts-8 and grt-6 exactly. eco-2's figures are taken before its edits, as
+eco-1's; it added 164 hold buffers and routed the block again with no
+violation. signoff-3 gave SIGNOFF PASS.

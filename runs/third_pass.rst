@@ -176,6 +176,59 @@ route (grt-6): no overflow, setup +15.1 ps and hold +5.0 ps on the routes'
 estimates, 127 cells added by repair in 304 s. It has not been through
 detailed routing and sign-off.
 
+Recorded run signoff-3
+----------------------
+
+Run signoff-3 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+of commit 1841acb with an empty build folder. The flow files are those of
+commit ad0b586, and the pending list was emptied in 1841acb. Placement, the
+tree and global route repeated place-6, cts-8 and grt-6 exactly (setup +10.4,
++15.9 and +15.1 ps). Detailed routing (route-5) converged to no violation in
+45 minutes.
+
+The ECO stage (eco-2) extracted the routed block and found hold at FF down to
+-7.5 ps with the SS extraction, and setup at +30.6 ps. It added 164 hold
+buffers, 143 of them on the inputs of the ``u_lap_delay.u_lap_delay1`` macro,
+and no slew, port or clock-pin buffer and no SLVT swap. Detailed routing of
+the whole block again took 41 minutes in one attempt, with no violation. The
+retry on DRT-1231 or DRT-0222 was not needed::
+
+   port buffers 0, slew buffers 0, clock-pin buffers 0, hold buffers 164, SLVT swaps 0
+   164 cells new, moved or resized; 97882 nets routed again in 1 attempts
+
+The sign-off gave ``SIGNOFF PASS fowler_dnr: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. The three misses of
+signoff-2 and the five checks that the scan-output fault had failed in the
+side build all passed:
+
+============== ================================= ======================================
+check          signoff-2                         signoff-3
+============== ================================= ======================================
+``slack``      hold -4.1 ps at FF                setup +24.3 ps at SS, hold +3.5 ps at FF
+``clocks``     136.8 ps at ``u_csr.ctrl_rst_q``  47.7 ps worst, at
+                                                 ``u_lap_delay.l1_window_q[101]``
+``electrical`` 0.364 ns at FF                    0.233 ns worst, against 0.32
+``equiv``      pass                              pass, 10,932 registers
+``rtl``        pass                              pass, 62 outputs, 619 macro inputs
+``gatesim``    pass                              24 of 24 runs, both netlists
+``power``      81.5 mW (estimate)                81.3 mW (estimate)
+``ir``         VDD 2.10%, VSS 1.63%              VDD 2.10%, VSS 1.63%
+============== ================================= ======================================
+
+The project's own checks in the same make passed. ``scripts/check_targets.tcl``
+gave a ``clk`` insertion of 316.5 ps latest (295.2 ps mean, 263.6 ps
+earliest), 52.8 ps of skew, 278.4 ps for ``ctrl_clk`` with a 3.9 ps spread,
+58.3% utilisation and 4.0% SLVT cells (3,908 of 98,187). The reset
+simulation, the floorplan check and the shift simulation of all 16 chains
+passed.
+
+Two figures are thinner than in the side build. Hold at FF is +3.5 ps on a
+stream-input register to the level-1 window position, less than the 4 to
+6 ps by which flat timing at a chip top has been seen to be worse than the
+block alone. The worst clock-pin slew rose from 31.7 to 47.7 ps, still
+12.3 ps under the limit. Neither is a sign-off miss, and both are listed as
+open in the README.
+
 Runs
 ----
 
@@ -186,6 +239,12 @@ place-5 (ideal clock)  +13.3    n/a      n/a      17,176 (54%)
 cts-7                  +9.6     +4.9     n/a      18,437 (58%)
 grt-4, after repair    +14.8    +5.0     0
 route-4                                  0
+place-7 (ideal clock)  +10.4    n/a      n/a      17,176 (54%)
+cts-9                  +15.9    +4.4     n/a      18,440 (58%)
+grt-7, after repair    +15.1    +5.0     0
+route-5                                  0
+eco-2, before edits    +30.6    -7.5
+signoff-3              +24.3    +3.5              58.3% routed
 ====================== ======== ======== ======== =============
 
 Hold repair in the tree stage added 3,456 cells (3,836 in cts-6). Detailed
