@@ -67,13 +67,13 @@ The nets over the limit in signoff-2 were select nets inside the weight
 arithmetic, each driven by a ``BUFx10`` that design repair had put in, with
 48 loads on ``AOI21x1`` B pins. From the signoff-2 database and its SS SPEF:
 
-============= ===================================== ======= ====== ========== ============ ========
-net           unit                                  driver  loads  HPWL (um)  wire (fF)    slew SS
-============= ===================================== ======= ====== ========== ============ ========
-``net1727``   ``u_filter_fine.g_unit[7].u_weight``  BUFx10  48     34.8       18.9         282 ps
-``net1809``   ``u_filter_coarse.g_unit[5].u_weight`` BUFx10 48     31.6       14.4         289 ps
-``net1895``   ``u_filter_coarse.g_unit[5].u_weight`` BUFx10 48     33.5       14.7         281 ps
-============= ===================================== ======= ====== ========== ============ ========
+============= ====================================== ======= ====== ========== ============ ========
+net           unit                                   driver  loads  HPWL (um)  wire (fF)    slew SS
+============= ====================================== ======= ====== ========== ============ ========
+``net1727``   ``u_filter_fine.g_unit[7].u_weight``   BUFx10  48     34.8       18.9         282 ps
+``net1809``   ``u_filter_coarse.g_unit[5].u_weight`` BUFx10  48     31.6       14.4         289 ps
+``net1895``   ``u_filter_coarse.g_unit[5].u_weight`` BUFx10  48     33.5       14.7         281 ps
+============= ====================================== ======= ====== ========== ============ ========
 
 The pins add 31 to 53 fF to each net. Global route had judged them under the
 limit with a tenth of margin, and the extraction put them over it at FF
