@@ -87,3 +87,5 @@ are those of ad0b586. Its placement, tree and global route repeated place-6,
 cts-8 and grt-6 exactly. eco-2's figures are taken before its edits, as
 eco-1's; it added 164 hold buffers and routed the block again with no
 violation. signoff-3 gave SIGNOFF PASS.
+The release run, ``signoff run --release`` on the same build, gave SIGNOFF
+PASS with every recorded figure within 2% (release record "Release 1.0").

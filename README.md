@@ -13,8 +13,12 @@ The block is **signed off**. Run signoff-3, `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of commit 1841acb with an empty
 build folder, gave **SIGNOFF PASS** (28 checks passed; `frozen`, `antenna`,
 `rebuilt`, `levels`, `faults` and `record` not applicable), and every project
-script in the same make passed. Release 1.0 is not declared yet: it waits for
-`signoff run --release` on the same build.
+script in the same make passed. `signoff run signoff/fowler_dnr.toml
+--release` on the same build then gave **SIGNOFF PASS** (29 passed, every
+recorded figure within 2%, nothing open) in 26 minutes.
+
+**This is release 1.0.** The release record ("Release 1.0", in `runs/`)
+gives both runs, their times and what stays open.
 
 ## Targets and results
 
