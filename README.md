@@ -160,7 +160,9 @@ on the final database, `scripts/check_targets.tcl` and
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`).
 Results go to `build/`, which is never committed. `FLOW_DIR` builds into
 another folder, and `signoff run signoff/fowler_dnr.toml -D flow=FOLDER`
-judges it.
+judges it. `signoff run signoff/fowler_dnr.toml --release --out
+build/signoff_release` judges the release bars on the same build, with
+nothing allowed to stay open.
 
 `python3 model/gen_cases.py` writes the test cases, `python3
 model/test_model.py` checks the model, and `python3 model/seams.py` measures
