@@ -138,14 +138,13 @@ together and every step timed (`time:` lines):
   database, `scripts/check_floorplan.tcl` and the scan shift simulation
   through all 16 chains, `scripts/scan_sim.sh`.
 
-`.ci/run` from a clean clone of commit 3badd4a with an empty `HOME` passed in
-19 minutes (1,139 s), at low priority beside a full build on the same
-machine. Its steps took: synthesis 231 s, floorplan 27 s, grid 139 s, scan
-14 s, placement 442 s, `signoff run --early` 135 s, floorplan check 16 s and
-scan simulation 124 s on one branch, and the RTL checks 319 s and the reset
-simulation 253 s on the other. Placement took 18 minutes of the 35 to 55
-that CI used to take, until the synthesis buffers were removed ahead of it
-("Third pass: closure of the signoff-2 misses").
+`.ci/run` from a clean clone of commit d204079 with an empty `HOME` passed in
+20 minutes (1,170 s), at low priority, sharing its first twelve minutes with
+the release run. Its steps took: synthesis 424 s, floorplan 21 s, grid 104 s,
+scan 12 s, placement 304 s, `signoff run --early` 132 s, floorplan check 17 s
+and scan simulation 120 s on one branch, and the RTL checks 528 s and the
+reset simulation 201 s on the other. Commits after d204079 change the README
+and records only.
 
     make signoff
 
