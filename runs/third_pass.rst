@@ -188,7 +188,8 @@ tree and global route repeated place-6, cts-8 and grt-6 exactly (setup +10.4,
 
 The ECO stage (eco-2) extracted the routed block and found hold at FF down to
 -7.5 ps with the SS extraction, and setup at +30.6 ps. It added 164 hold
-buffers, 143 of them on the inputs of the ``u_lap_delay.u_lap_delay1`` macro,
+buffers, 138 of them on macro inputs and 102 of those on the
+``u_lap_delay.u_lap_delay1`` macro,
 and no slew, port or clock-pin buffer and no SLVT swap. Detailed routing of
 the whole block again took 41 minutes in one attempt, with no violation. The
 retry on DRT-1231 or DRT-0222 was not needed::
