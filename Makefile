@@ -27,7 +27,7 @@ LIBERTY_FLAVOURS := LVT SLVT
 LIBERTY_CORNERS := SS TT FF
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts grt route eco final signoff ci-checks ci-flow ci clean tools
+.PHONY: synth floorplan place cts grt route eco eco-branches final signoff ci-checks ci-flow ci clean tools
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -85,6 +85,10 @@ $(FLOW_DIR)/eco.odb: flow/eco.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked
 
 $(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco.odb
 	$(TIMED) final $(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
+
+# The ECO stage's pass-through and retry branches, each run once on a copy of the routed database (not part of a build)
+eco-branches: $(FLOW_DIR)/route.odb
+	$(TIMED) eco-branches bash scripts/eco_branches.sh $(FLOW_DIR)/route.odb build/eco_branches
 
 # GDS
 # The cells' layouts are merged as instances, with the platform's layer map in its KLayout technology. The fakeram

@@ -16,7 +16,13 @@ foreach lib [get_libs *] {
     }
 }
 
-read_db $flow_dir/route.odb
+# The stage reads the routed database and writes eco.odb beside it. The short branch tests (scripts/eco_branches.sh)
+# point it at a copy of a database instead, with ECO_START and ECO_OUT.
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$flow_dir/route.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$flow_dir/eco.odb"}]
+set eco_dir [file dirname $eco_out]
+set stage_start [clock seconds]
+read_db $eco_start
 define_scene ss -mode [sta::cmd_mode_name] -liberty $slow_libs
 define_scene ff -mode [sta::cmd_mode_name] -liberty $fast_libs
 prepare_design
@@ -26,27 +32,39 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 set block [ord::get_db_block]
-set reports $flow_dir/reports
+set reports $eco_dir/reports
+file mkdir $reports
 
 # PARASITICS
-# The routed wires are extracted with the platform's rules, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco_before.spef
-read_spef $flow_dir/eco_before.spef
+# The routed wires are extracted with the platform's rules, as sign-off does, by flow/eco_extract.tcl in a session of
+# its own: extraction reorders the wires of the database that it reads, which then no longer routes incrementally.
+set extract_start [clock seconds]
+exec env ECO_START=$eco_start ECO_SPEF=$eco_dir/eco_before.spef \
+    openroad -no_init -exit -log $eco_dir/eco_extract.log [file dirname [info script]]/eco_extract.tcl >@ stdout 2>@ stderr
+puts "eco: extraction took [expr {[clock seconds] - $extract_start}] s"
+read_spef $eco_dir/eco_before.spef
 
 set slack $reports/eco_slack.txt
-report_worst_slack -max > $slack
+set handle [open $slack w]
+puts $handle "before the ECO, extracted:"
+close $handle
+report_worst_slack -max >> $slack
 report_worst_slack -min >> $slack
 report_check_types -max_slew -max_capacitance -violators >> $slack
 
-# Cells and where they stand before the edits, so that only new, moved and resized cells are rerouted
+# Cells and where they stand before the edits, so that only new, moved and resized cells are placed and routed
 set before {}
 set status {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     dict set status [$inst getName] [$inst getPlacementStatus]
 }
+
+# INCREMENTAL GLOBAL ROUTE
+# It is opened before the first edit, so that the router hears of every cell and connection that the edits make, and
+# closed after the last (ROUTING). The routed wires of every other net stay as they are.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every port that switches and the logic behind it. The placement stage buffers every
@@ -172,45 +190,131 @@ foreach inst [$block getInsts] {
 puts "eco: $clock_buffers clock pins buffered"
 
 # HOLD
-# Endpoints within 3 ps of a hold miss at FF get a BUFx2 between them and their net, placed by their driver, unless
-# their setup slack at SS is under 30 ps. In the second pass five data pins of one delay-line macro missed by up to
-# 4.1 ps; a BUFx2 adds more than twice that at FF.
+# The block keeps hold_window ps of hold slack at every corner, so that the top's flat timing, which can read hold
+# inside a block 4 to 6 ps worse than the block alone (sign-off manual, closing notes, section on the kit at 20,000
+# cells and more), still meets hold. The rule:
+# - Every endpoint whose extracted hold slack, at FF or SS, is under hold_window gets delay between its net and its
+#   pin: a BUFx2, placed at the endpoint's pin (by its load), so that only the short new net and the driver's net
+#   change. Its need is hold_target minus its slack; a BUFx2 gives about 9 ps at FF.
+# - After every endpoint has its buffer, each is timed again. One still under hold_target gets a second BUFx2 in
+#   series, and so on up to hold_stages buffers.
+# - A buffer is kept only where the endpoint's setup slack at SS stays at least setup_floor ps (the block's aim of
+#   10 ps): the delay is judged by the setup that the endpoint has, not by a fixed setup bar. An endpoint whose setup
+#   can't pay for its first buffer is listed in eco_hold_left.txt with its figures; one that can't pay for a further
+#   stage keeps the stages it has and is listed too.
+# Why endpoints fall short: the global-route stage repairs hold to 5 ps of margin on global-route estimates (its
+# report in the signoff-3 build: worst hold 5.00 ps). The extracted wires of the routed block read less delay: the
+# same build entered this stage at -7.5 ps. Of the 374 endpoints that sign-off then found under 6 ps, 322 were scan-data
+# pins (SI), each fed by the chain's previous flop a few microns away, 47 register data pins and 5 macro inputs, and
+# every one had over 30 ps of setup at SS. The cause lies upstream of this stage, whose work is to restore the margin
+# once the wires are real. The kit's HB hold cells are left out as in every other stage (set_dont_use on *xp*, for
+# their pin access); BUFx2 in series serves instead.
 # The endpoints are gathered before any other timing query, which would free the paths that STA has handed out (a
 # trial stopped on an assertion in STA).
-set hold_buffers 0
+set hold_window [expr {[info exists ::env(ECO_HOLD_WINDOW_PS)] ? $::env(ECO_HOLD_WINDOW_PS) : 8.0}]
+set hold_target 12.0
+set hold_stages 3
+set setup_floor 10.0
 set hold_candidates {}
-foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max 3.0] {
-    dict set hold_candidates [get_full_name [[$path_end path] pin]] [expr {1e12 * [$path_end slack]}]
-}
-set hold_pins {}
-dict for {name slack} $hold_candidates {
-    set setup [get_property [get_pins $name] slack_max]
-    if {$setup < 30.0} {
-        puts [format "eco: %s is %.1f ps from a hold miss but has %.1f ps of setup; left alone" $name $slack $setup]
-        continue
-    }
-    lappend hold_pins $name
-}
-foreach name $hold_pins {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    set driver ""
-    foreach other [get_pins -of_objects $net] {
-        if {[get_property $other direction] eq "output"} {
-            set driver [[sta::sta_to_db_pin $other] getInst]
+foreach scene {ff ss} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $hold_window] {
+        set name [get_full_name [[$path_end path] pin]]
+        set slack [expr {1e12 * [$path_end slack]}]
+        if {![dict exists $hold_candidates $name] || $slack < [dict get $hold_candidates $name]} {
+            dict set hold_candidates $name $slack
         }
     }
-    # A pin that a port drives directly has no driving cell: the buffer then goes by the endpoint's own cell.
-    if {$driver eq "" || $driver eq "NULL"} {
-        set driver [[sta::sta_to_db_pin $pin] getInst]
-    }
-    incr hold_buffers
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [place_near $driver] \
-        -buffer_name eco_hold_buffer_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    puts "eco: hold buffer on $name"
 }
-puts "eco: $hold_buffers hold buffers"
+puts "eco: [dict size $hold_candidates] endpoints under $hold_window ps of hold at FF or SS"
+
+proc hold_of {name} {
+    return [get_property [get_pins $name] slack_min]
+}
+proc setup_of {name} {
+    return [get_property [get_pins $name] slack_max]
+}
+proc add_hold_buffer {name} {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr ::hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name eco_hold_buffer_$::hold_buffers -net_name eco_hold_net_$::hold_buffers
+    return eco_hold_buffer_$::hold_buffers
+}
+proc take_out_buffer {inst_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no buffer $inst_name to take out"
+    }
+    # The buffer's input net keeps its driver; the endpoint goes back onto it.
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr ::hold_buffers_removed
+}
+
+set hold_buffers 0
+set hold_buffers_removed 0
+set hold_left {}
+# endpoint -> list of its buffers, in the order added
+set hold_chain {}
+set hold_before {}
+dict for {name slack} $hold_candidates {
+    dict set hold_before $name [list $slack [setup_of $name]]
+}
+set round_pins [dict keys $hold_candidates]
+for {set stage 1} {$stage <= $hold_stages && [llength $round_pins]} {incr stage} {
+    foreach name $round_pins {
+        dict lappend hold_chain $name [add_hold_buffer $name]
+    }
+    set next {}
+    foreach name $round_pins {
+        set setup [setup_of $name]
+        set hold [hold_of $name]
+        if {$setup < $setup_floor} {
+            # The last buffer costs more setup than the endpoint has: it comes out again.
+            set chain [dict get $hold_chain $name]
+            take_out_buffer [lindex $chain end]
+            dict set hold_chain $name [lrange $chain 0 end-1]
+            dict set hold_left $name [format "stage %d refused: hold %.1f ps, setup %.1f ps with it" $stage $hold $setup]
+            continue
+        }
+        if {$hold < $hold_target} {
+            lappend next $name
+        }
+    }
+    puts "eco: hold stage $stage: [llength $round_pins] buffers, [llength $next] endpoints still under $hold_target ps"
+    set round_pins $next
+}
+foreach name $round_pins {
+    dict set hold_left $name [format "still %.1f ps of hold after %d buffers, setup %.1f ps" \
+                                  [hold_of $name] $hold_stages [setup_of $name]]
+}
+set handle [open $reports/eco_hold.txt w]
+puts $handle "# endpoint\thold before (ps)\tsetup before (ps)\tbuffers\thold after (ps, unrouted)\tsetup after (ps, unrouted)"
+dict for {name figures} $hold_before {
+    lassign $figures hold setup
+    puts $handle [format "%s\t%.2f\t%.2f\t%d\t%.2f\t%.2f" $name $hold $setup \
+                      [llength [dict get $hold_chain $name]] [hold_of $name] [setup_of $name]]
+}
+close $handle
+set handle [open $reports/eco_hold_left.txt w]
+dict for {name why} $hold_left {
+    puts $handle "$name\t$why"
+}
+close $handle
+puts "eco: [expr {$hold_buffers - $hold_buffers_removed}] hold buffers on [dict size $hold_candidates] endpoints,\
+    [dict size $hold_left] endpoints listed in eco_hold_left.txt"
 global_connect
 
 # SETUP
@@ -256,22 +360,34 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] cells new, moved or resized"
+set changed_names {}
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
 
 # PASS-THROUGH
-# With no cell new or moved, the routed wires stand as they are, and the database goes on to the final stage unrouted
-# again.
-if {![llength $changed]} {
-    puts "eco: nothing to place or route; the routed database passes through with $swapped threshold swaps"
-    set handle [open $reports/eco_summary.txt w]
-    puts $handle "port buffers $count, slew buffers $slew_buffers, clock-pin buffers $clock_buffers, hold buffers $hold_buffers, SLVT swaps $swapped"
-    puts $handle "no cell new or moved: the routed wires pass through unchanged"
+# With no cell new or moved, the routed wires stand as they are, and the database goes on to the final stage without a
+# detailed route.
+proc write_summary {lines} {
+    set handle [open $::reports/eco_summary.txt w]
+    foreach line $lines {
+        puts $handle $line
+        puts "eco: $line"
+    }
     close $handle
-    write_db $flow_dir/eco.odb
+}
+set edits "port buffers $count, slew buffers $slew_buffers, clock-pin buffers $clock_buffers,\
+    hold buffers [expr {$hold_buffers - $hold_buffers_removed}], SLVT swaps $swapped"
+if {![llength $changed]} {
+    global_route -end_incremental -allow_congestion
+    write_summary [list $edits "no cell new or moved: the routed wires pass through unchanged; 0 nets rerouted" \
+                       "stage time [expr {[clock seconds] - $stage_start}] s"]
+    write_db $eco_out
     exit
 }
 
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $changed $inst] < 0} {
+    if {![dict exists $changed_names [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -282,16 +398,45 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $changed_names $name] && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco: legalisation moved $moved cells that stood before the edits"
+}
 
 # ROUTING
-# An incremental route of the changed nets alone left 2.4 million violations after the router's first pass, so every
-# signal and clock wire is taken up and the block is routed again from a fresh global route, as in the route stages.
-# A pin that the router finds no access point for (DRT-1231) or that no guide visits (DRT-0222) stops it; the wires
-# of the nets named are then taken up with the rest and the route is run once more from a fresh global route.
-proc take_up_wires {} {
+# Only the nets whose pins the edits changed or moved lose their wires: every net of a new, moved or resized cell.
+# The incremental global route gives them guides around the edits, and the detailed router, finding every other net
+# routed, routes in its first passes only the nets without wires (the rest stand as obstacles), and then repairs any
+# violation as usual, which may touch a neighbour's wire beside an edit.
+# In release 1.0 this stage took up every wire, since an earlier incremental attempt had left 2.4 million violations
+# after the router's first pass. The cause was the extraction in the same session, which reorders the wires of the
+# database (PARASITICS above): the first trial of this stage, which still extracted here, repeated it with 2.4 million
+# violations and 4,026 untouched nets unconnected, while the router on the routed database as written found nothing
+# to do and no violation. Every other net keeps its wires and its guides.
+# A pin that the router finds no access point for (DRT-1231) or that no guide visits (DRT-0222) stops it. The nets
+# that the message names, or that own the pins it names, then lose their wires too, get new guides from another
+# incremental global route, and the detailed route runs once more.
+proc nets_of_changed {changed} {
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+proc take_up_wires {nets} {
     set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -300,27 +445,97 @@ proc take_up_wires {} {
     }
     return $count
 }
+# Names that a router message gives: nets, or pins as INSTANCE/PIN, whose nets are then taken.
+proc nets_named_in {message} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
+        set net [$block findNet $word]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $word $net
+            continue
+        }
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    return $nets
+}
 
-set rerouted [take_up_wires]
-puts "eco: $rerouted nets routed again"
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
-set start [clock seconds]
+set reroute [nets_of_changed $changed]
+set taken [take_up_wires $reroute]
+puts "eco: [dict size $reroute] nets of new, moved or resized cells to route, $taken of them had wires"
+set route_start [clock seconds]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+if {[info exists ::env(ECO_KEEP_EDITS)]} {
+    write_db $eco_dir/eco_edits.odb
+}
+# ECO_FAULT=retry makes the first detailed route stop as if on DRT-1231 for one net of the edits, so that the retry
+# branch can be seen to work (scripts/eco_branches.sh); it is never set in a build.
+set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} break
+    if {$fault eq "retry" && $attempt == 1} {
+        set caught 1
+        set message "\[ERROR DRT-1231\] injected by ECO_FAULT for net [lindex [dict keys $reroute] 0]"
+    } else {
+        set caught [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    }
+    if {!$caught} break
     if {$attempt > 1 || ![regexp {DRT-(1231|0222)} $message]} {
         error "eco: detailed routing stopped: $message"
     }
-    puts "eco: detailed routing stopped ($message); the wires are taken up and the block is routed again"
-    take_up_wires
-    global_route -congestion_report_file $reports/eco_congestion_retry.rpt -allow_congestion -verbose
+    set named [nets_named_in $message]
+    if {![dict size $named]} {
+        error "eco: detailed routing stopped and named no net: $message"
+    }
+    puts "eco: detailed routing stopped ($message); [dict size $named] named nets lose their wires and are routed again"
+    global_route -start_incremental
+    # Each named net has a pin taken off and put back, which marks it for the incremental global route.
+    dict for {name net} $named {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    take_up_wires $named
+    set reroute [dict merge $reroute $named]
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_retry.rpt -verbose
 }
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s in $attempt attempts"
+set route_time [expr {[clock seconds] - $route_start}]
+puts "eco: routing took $route_time s in $attempt attempts"
 check_antennas -report_file $reports/eco_antenna.txt
-
-set handle [open $reports/eco_summary.txt w]
-puts $handle "port buffers $count, slew buffers $slew_buffers, clock-pin buffers $clock_buffers, hold buffers $hold_buffers, SLVT swaps $swapped"
-puts $handle "[llength $changed] cells new, moved or resized; $rerouted nets routed again in $attempt attempts"
+set handle [open $reports/eco_rerouted.txt w]
+foreach name [lsort [dict keys $reroute]] {
+    puts $handle $name
+}
 close $handle
-write_db $flow_dir/eco.odb
+
+# AFTER
+# The routed result is written first, and then extracted and timed at both scenes, so that the stage's summary gives
+# the figures that sign-off will judge. The extraction reorders the wires in this session only.
+write_db $eco_out
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/eco_after.spef
+read_spef $eco_dir/eco_after.spef
+proc count_under {side scene limit} {
+    return [llength [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $limit]]
+}
+set after {}
+foreach scene {ff ss} {
+    lappend after [format "%s: under 4 ps %d, under 6 ps %d, under 10 ps %d" $scene \
+                       [count_under min $scene 4.0] [count_under min $scene 6.0] [count_under min $scene 10.0]]
+}
+set handle [open $reports/eco_slack.txt a]
+puts $handle "after the ECO, extracted:"
+close $handle
+report_worst_slack -max >> $reports/eco_slack.txt
+report_worst_slack -min >> $reports/eco_slack.txt
+write_summary [list $edits \
+                   "[llength $changed] cells new, moved or resized; [dict size $reroute] nets rerouted (eco_rerouted.txt)\
+                    in $attempt attempts; routing $route_time s" \
+                   "hold endpoints after routing, extracted: [join $after {; }]" \
+                   "stage time [expr {[clock seconds] - $stage_start}] s"]

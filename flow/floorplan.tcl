@@ -29,22 +29,22 @@ foreach inst [$block getInsts] {
 set cell_area [expr {double($cell_area) / $dbu / $dbu}]
 set macro_area [expr {double($macro_area) / $dbu / $dbu}]
 
-set utilisation 0.54
-set aspect 1.5
-set margin 2.16                ;# 8 rows, 40 sites
-set row_height 0.27
-set site_width 0.054
-
-# The core holds the cells and macros at the planned utilisation, and the die around it keeps the aspect.
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-set die_height [expr {($margin * ($aspect + 1) + sqrt(pow($margin * ($aspect + 1), 2) - $aspect * (4 * $margin * $margin - $core_target))) / $aspect}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {ceil(($core_target / $core_height) / $site_width) * $site_width}]
+# The outline is frozen since the RTL freeze: release 1.0's die and core, given as numbers. They were computed once
+# from the netlist's area at the planned utilisation of 54% and an aspect of 1.5, with a margin of 8 rows (40 sites)
+# around the core. The stage prints the utilisation that the netlist gives in them, and stops if that is over the
+# 54.5% that the floorplan check allows (the specification's 54%, within half a point).
+set margin 2.16
+set core_width 219.132
+set core_height 144.450
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilisation %.1f%%" \
-    $cell_area $macro_area $die_width $die_height $core_width $core_height \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $die_width $die_height $core_width $core_height $utilisation]
+if {$utilisation > 54.5} {
+    error [format "floorplan: the netlist needs %.1f%% of the frozen core, over 54.5%%; it no longer fits" $utilisation]
+}
+set site_width 0.054
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -56,3 +56,20 @@ what = "unread_input"
 names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]",
          "s_axis_tdata[15]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "the input TDATA carries a 10-bit raw sample in its low bits, and no register has a field in WDATA bits 31:30"
+
+# HOLD MARGIN
+# The block keeps 6 ps of hold slack at every corner and mode, extracted, in the block alone: flat timing at a top can
+# read hold inside a block 4 to 6 ps worse than the block alone (sign-off manual, closing notes, section on the kit at
+# 20,000 cells and more), and the chip carries two instances. The project's goal, not a locked limit.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# ECO
+# Release 1.1 changes only the ECO stage: the final layout is judged against the routed database before it. Cells
+# may be added (buffers) and swapped to like pins, but no cell of the routed database moves or goes, and the pins and
+# outline stay as they were.
+[frozen]
+start = "$flow/route.odb"
+keep = ["placement", "pins", "outline", "logic"]
+reason = "the ECO stage adds hold buffers by an incremental route on the signed-off routed database"

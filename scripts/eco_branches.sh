@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Runs the ECO stage's two branches that a build seldom takes, each once, on a copy of a routed database:
+# - pass-through: with the hold window set below every endpoint's slack, no cell is new or moved, so the stage must
+#   write its database without routing, with 0 nets rerouted;
+# - retry: ECO_FAULT=retry makes the first detailed route stop as if on DRT-1231 for one net of the edits, so the
+#   stage must take up that net's wires, route it again and finish in its second attempt.
+# The retry run takes a hold window of -4 ps, so that only the few endpoints that miss hold by more than 4 ps at the
+# start get buffers and its routing stays short.
+# Usage: scripts/eco_branches.sh [ROUTED_ODB] [OUT_DIR]
+#        scripts/eco_branches.sh --check pass-through|retry DIR   (judges a finished run's folder again)
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+fail() {
+  echo "eco_branches: $*" >&2
+  exit 1
+}
+
+# A branch's run is judged from its summary and its log; a missing file is a failure.
+check_pass_through() {
+  local dir=$1
+  [ -f "$dir/reports/eco_summary.txt" ] || { echo "pass-through: FAIL (no eco_summary.txt in $dir)"; return 1; }
+  [ -f "$dir/eco.log" ] || { echo "pass-through: FAIL (no eco.log in $dir)"; return 1; }
+  [ -f "$dir/eco.odb" ] || { echo "pass-through: FAIL (no eco.odb in $dir)"; return 1; }
+  if ! grep -q "no cell new or moved: the routed wires pass through unchanged; 0 nets rerouted" \
+       "$dir/reports/eco_summary.txt"; then
+    echo "pass-through: FAIL (the summary does not say that the wires passed through)"
+    return 1
+  fi
+  if grep -q "DRT-" "$dir/eco.log"; then
+    echo "pass-through: FAIL (the detailed router ran)"
+    return 1
+  fi
+  echo "pass-through: PASS ($(head -1 "$dir/reports/eco_summary.txt"))"
+}
+
+check_retry() {
+  local dir=$1
+  [ -f "$dir/reports/eco_summary.txt" ] || { echo "retry: FAIL (no eco_summary.txt in $dir)"; return 1; }
+  [ -f "$dir/eco.log" ] || { echo "retry: FAIL (no eco.log in $dir)"; return 1; }
+  [ -f "$dir/eco.odb" ] || { echo "retry: FAIL (no eco.odb in $dir)"; return 1; }
+  if ! grep -q "injected by ECO_FAULT for net" "$dir/eco.log"; then
+    echo "retry: FAIL (the injected stop is not in the log)"
+    return 1
+  fi
+  if ! grep -q "named nets lose their wires and are routed again" "$dir/eco.log"; then
+    echo "retry: FAIL (the stage did not take up the named net's wires)"
+    return 1
+  fi
+  if ! grep -q "in 2 attempts" "$dir/reports/eco_summary.txt"; then
+    echo "retry: FAIL (the summary does not give a second attempt)"
+    return 1
+  fi
+  if [ -s "$dir/reports/eco_drc.rpt" ]; then
+    echo "retry: FAIL (the second route left violations in eco_drc.rpt)"
+    return 1
+  fi
+  echo "retry: PASS ($(sed -n 2p "$dir/reports/eco_summary.txt"))"
+}
+
+if [ "${1:-}" = "--check" ]; then
+  [ $# -eq 3 ] || fail "usage: $0 --check pass-through|retry DIR"
+  case $2 in
+    pass-through) check_pass_through "$3" ;;
+    retry) check_retry "$3" ;;
+    *) fail "unknown branch '$2'" ;;
+  esac
+  exit $?
+fi
+
+database=${1:-build/flow/route.odb}
+out=${2:-build/eco_branches}
+for tool in openroad; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+for variable in FLOW_HOME FLOW_DIR LIB_DIR SDC_FILE; do
+  [ -n "${!variable:-}" ] || fail "$variable is not set (run it through make eco-branches)"
+done
+[ -f "$database" ] || fail "missing database '$database'"
+rm -rf "$out"
+mkdir -p "$out/pass-through" "$out/retry"
+
+run_branch() {
+  local name=$1 window=$2 fault=$3
+  cp "$database" "$out/$name/start.odb"
+  local start=$(date +%s)
+  local status=0
+  ECO_START="$out/$name/start.odb" ECO_OUT="$out/$name/eco.odb" ECO_HOLD_WINDOW_PS=$window ECO_FAULT=$fault \
+    FLOW_THREADS=${ECO_BRANCH_THREADS:-4} timeout 7200 \
+    openroad -no_init -exit -log "$out/$name/eco.log" flow/eco.tcl > "$out/$name/eco.out" 2>&1 || status=$?
+  echo "eco_branches: $name run took $(($(date +%s) - start)) s (exit $status)"
+  rm -f "$out/$name/start.odb" "$out/$name"/*.spef
+  return $status
+}
+
+# The two runs are independent and go side by side, four threads each.
+run_branch pass-through -1000 "" &
+pass_pid=$!
+run_branch retry -4 retry &
+retry_pid=$!
+pass_status=0
+retry_status=0
+wait $pass_pid || pass_status=$?
+wait $retry_pid || retry_status=$?
+
+result=0
+[ $pass_status -eq 0 ] || { echo "pass-through: FAIL (the stage exited with $pass_status)"; result=1; }
+[ $retry_status -eq 0 ] || { echo "retry: FAIL (the stage exited with $retry_status)"; result=1; }
+[ $pass_status -ne 0 ] || check_pass_through "$out/pass-through" || result=1
+[ $retry_status -ne 0 ] || check_retry "$out/retry" || result=1
+exit $result
