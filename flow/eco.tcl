@@ -61,10 +61,14 @@ foreach inst [$block getInsts] {
 }
 
 # INCREMENTAL GLOBAL ROUTE
-# It is opened before the first edit, so that the router hears of every cell and connection that the edits make, and
-# closed after the last (ROUTING). The routed wires of every other net stay as they are.
+# With ECO_ROUTE=incremental (ROUTING below) it is opened before the first edit, so that the router hears of every
+# cell and connection that the edits make, and closed after the last. The build routes in full and opens none.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+if {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "incremental"} {
+    puts "eco: routing in full; no incremental global route is opened"
+} else {
+    global_route -start_incremental
+}
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every port that switches and the logic behind it. The placement stage buffers every
@@ -379,7 +383,9 @@ proc write_summary {lines} {
 set edits "port buffers $count, slew buffers $slew_buffers, clock-pin buffers $clock_buffers,\
     hold buffers [expr {$hold_buffers - $hold_buffers_removed}], SLVT swaps $swapped"
 if {![llength $changed]} {
-    global_route -end_incremental -allow_congestion
+    if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"} {
+        global_route -end_incremental -allow_congestion
+    }
     write_summary [list $edits "no cell new or moved: the routed wires pass through unchanged; 0 nets rerouted" \
                        "stage time [expr {[clock seconds] - $stage_start}] s"]
     write_db $eco_out
@@ -411,18 +417,29 @@ if {$moved} {
 }
 
 # ROUTING
-# Only the nets whose pins the edits changed or moved lose their wires: every net of a new, moved or resized cell.
-# The incremental global route gives them guides around the edits, and the detailed router, finding every other net
-# routed, routes in its first passes only the nets without wires (the rest stand as obstacles), and then repairs any
-# violation as usual, which may touch a neighbour's wire beside an edit.
-# In release 1.0 this stage took up every wire, since an earlier incremental attempt had left 2.4 million violations
-# after the router's first pass. The cause was the extraction in the same session, which reorders the wires of the
-# database (PARASITICS above): the first trial of this stage, which still extracted here, repeated it with 2.4 million
-# violations and 4,026 untouched nets unconnected, while the router on the routed database as written found nothing
-# to do and no violation. Every other net keeps its wires and its guides.
-# A pin that the router finds no access point for (DRT-1231) or that no guide visits (DRT-0222) stops it. The nets
-# that the message names, or that own the pins it names, then lose their wires too, get new guides from another
-# incremental global route, and the detailed route runs once more.
+# Two ways, chosen by ECO_ROUTE:
+# - full (the build's): every signal and clock wire is taken up and the block is routed again from a fresh global
+#   route, as in release 1.0. Placement, pins and outline stay as signed off; the wires do not.
+# - incremental: only the nets whose pins the edits changed or moved lose their wires (every net of a new, moved or
+#   resized cell). The incremental global route, opened before the first edit, gives them guides around the edits,
+#   and the detailed router, finding every other net routed, routes in its first passes only the nets without wires
+#   and then repairs violations as usual, which may touch a neighbour's wire beside an edit.
+# Why the build routes in full (release 1.1's trials, "Release 1.1"): release 1.0's comment recorded an incremental
+# attempt with 2.4 million violations after the router's first pass. Its cause was an extraction in the same session,
+# which reorders the wires of the database (PARASITICS above): the first trial, which still extracted here, repeated
+# it with 2.4 million violations and 4,026 nets unconnected, while the router on the routed database as written found
+# nothing to do and no violation. With the extraction moved out, the incremental route ran its first passes cleanly
+# (2,120 violations, then 304), but each of its first three passes sweeps the whole block (8 to 10 minutes each, after
+# 8 minutes of pin access), so it costs as much as a full route here, and its third pass stopped on DRT-1231 at a
+# scan-enable pin that the edits never touched, beside a new buffer. Its retry would have doubled the time.
+# A pin that the router finds no access point for (DRT-1231) or that no guide visits (DRT-0222) stops the detailed
+# route. The router's messages are kept in eco_route_N.log; the nets that they name, or that own the pins they name,
+# then lose their wires too, and the detailed route runs once more: in full mode after a fresh global route of the
+# whole block, in incremental mode after another incremental global route of those nets.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} {
+    error "eco: ECO_ROUTE is '$route_mode', not full or incremental"
+}
 proc nets_of_changed {changed} {
     set nets {}
     foreach inst $changed {
@@ -431,6 +448,14 @@ proc nets_of_changed {changed} {
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
             dict set nets [$net getName] $net
         }
+    }
+    return $nets
+}
+proc all_routed_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
     }
     return $nets
 }
@@ -445,63 +470,98 @@ proc take_up_wires {nets} {
     }
     return $count
 }
-# Names that a router message gives: nets, or pins as INSTANCE/PIN, whose nets are then taken.
-proc nets_named_in {message} {
+# Names that the router's messages give for DRT-1231 and DRT-0222: nets, or pins as INSTANCE/PIN, whose nets are then
+# taken. Only the words of those messages are read.
+proc nets_named_in {text} {
     set block [ord::get_db_block]
     set nets {}
-    foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
-        set net [$block findNet $word]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets $word $net
-            continue
-        }
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    foreach line [split $text "\n"] {
+        if {![regexp {DRT-(1231|0222)\]?(.*)$} $line -> code rest]} continue
+        foreach word [regexp -all -inline {[^\s,;:'"()]+} $rest] {
+            set net [$block findNet $word]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+                continue
+            }
+            if {[string first / $word] < 0} continue
+            set iterm [$block findITerm $word]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
         }
     }
     return $nets
 }
 
-set reroute [nets_of_changed $changed]
-set taken [take_up_wires $reroute]
-puts "eco: [dict size $reroute] nets of new, moved or resized cells to route, $taken of them had wires"
-set route_start [clock seconds]
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+if {$route_mode eq "full"} {
+    set reroute [all_routed_nets]
+    set taken [take_up_wires $reroute]
+    puts "eco: full route: every signal and clock net, $taken of them with wires"
+    set route_start [clock seconds]
+    pin_access
+    global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
+} else {
+    set reroute [nets_of_changed $changed]
+    set taken [take_up_wires $reroute]
+    puts "eco: incremental route: [dict size $reroute] nets of new, moved or resized cells, $taken of them with wires"
+    set route_start [clock seconds]
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt -verbose
+}
 if {[info exists ::env(ECO_KEEP_EDITS)]} {
     write_db $eco_dir/eco_edits.odb
 }
-# ECO_FAULT=retry makes the first detailed route stop as if on DRT-1231 for one net of the edits, so that the retry
-# branch can be seen to work (scripts/eco_branches.sh); it is never set in a build.
+# ECO_FAULT=retry makes the first detailed route stop as if on DRT-1231 at the first pin of one net of the edits, so
+# that the retry branch can be seen to work (scripts/eco_branches.sh); it is never set in a build.
 set fault [expr {[info exists ::env(ECO_FAULT)] ? $::env(ECO_FAULT) : ""}]
 for {set attempt 1} {1} {incr attempt} {
+    set route_log $reports/eco_route_$attempt.log
     if {$fault eq "retry" && $attempt == 1} {
+        set sample [dict get [nets_of_changed $changed] [lindex [dict keys [nets_of_changed $changed]] 0]]
+        set sample_iterm [lindex [$sample getITerms] 0]
+        set text "\[ERROR DRT-1231\] Pin [[$sample_iterm getInst] getName]/[[$sample_iterm getMTerm] getName]\
+            does not have access point (injected by ECO_FAULT)"
+        set handle [open $route_log w]
+        puts $handle $text
+        close $handle
+        puts $text
         set caught 1
-        set message "\[ERROR DRT-1231\] injected by ECO_FAULT for net [lindex [dict keys $reroute] 0]"
+        set message DRT-1231
     } else {
-        set caught [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+        set caught [catch {tee -file $route_log \
+                               [list detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]} \
+                        message]
+        set handle [open $route_log]
+        set text [read $handle]
+        close $handle
     }
     if {!$caught} break
-    if {$attempt > 1 || ![regexp {DRT-(1231|0222)} $message]} {
+    if {$attempt > 1 || ![regexp {DRT-(1231|0222)} "$message $text"]} {
         error "eco: detailed routing stopped: $message"
     }
-    set named [nets_named_in $message]
+    set named [nets_named_in $text]
     if {![dict size $named]} {
-        error "eco: detailed routing stopped and named no net: $message"
+        error "eco: detailed routing stopped ($message) and its messages name no net"
     }
-    puts "eco: detailed routing stopped ($message); [dict size $named] named nets lose their wires and are routed again"
-    global_route -start_incremental
-    # Each named net has a pin taken off and put back, which marks it for the incremental global route.
-    dict for {name net} $named {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
+    puts "eco: detailed routing stopped ($message); [dict size $named] named nets lose their wires and are routed again:\
+        [join [dict keys $named] {, }]"
+    if {$route_mode eq "full"} {
+        take_up_wires [all_routed_nets]
+        global_route -congestion_report_file $reports/eco_congestion_retry.rpt -allow_congestion -verbose
+    } else {
+        global_route -start_incremental
+        # Each named net has a pin taken off and put back, which marks it for the incremental global route.
+        dict for {name net} $named {
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect $net
+            }
         }
+        take_up_wires $named
+        set reroute [dict merge $reroute $named]
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_retry.rpt \
+            -verbose
     }
-    take_up_wires $named
-    set reroute [dict merge $reroute $named]
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_retry.rpt -verbose
 }
 set route_time [expr {[clock seconds] - $route_start}]
 puts "eco: routing took $route_time s in $attempt attempts"
@@ -535,7 +595,7 @@ close $handle
 report_worst_slack -max >> $reports/eco_slack.txt
 report_worst_slack -min >> $reports/eco_slack.txt
 write_summary [list $edits \
-                   "[llength $changed] cells new, moved or resized; [dict size $reroute] nets rerouted (eco_rerouted.txt)\
-                    in $attempt attempts; routing $route_time s" \
+                   "[llength $changed] cells new, moved or resized; $route_mode route of [dict size $reroute] nets\
+                    (eco_rerouted.txt) in $attempt attempts; routing $route_time s" \
                    "hold endpoints after routing, extracted: [join $after {; }]" \
                    "stage time [expr {[clock seconds] - $stage_start}] s"]
