@@ -35,7 +35,7 @@ place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/reports/place.png
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco2/eco.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final.png
 
 # LIBERTY
@@ -83,7 +83,28 @@ $(FLOW_DIR)/route.odb: flow/route.tcl flow/load.tcl $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/eco.odb: flow/eco.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked $(FLOW_DIR)/route.odb
 	$(TIMED) eco $(OPENROAD) -log $(FLOW_DIR)/logs/eco.log flow/eco.tcl
 
-$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco.odb
+# SECOND HOLD PASS
+# The first pass (above) routes the whole block again, and the new wires move the hold of endpoints that it left alone.
+# This pass starts from its database, buffers every endpoint still under 7 ps at FF or SS (the goal of 6 ps and 1 ps
+# for the in-flow extraction) and routes only the nets of its edits (ECO_ROUTE=incremental). With no endpoint in its
+# window it takes the pass-through branch: no cell new or moved, no route, the database as it came. If it stops or
+# runs over an hour, the first pass's database stands, the summary and the log say so in capitals, and the sign-off
+# judges the first pass's layout.
+$(FLOW_DIR)/eco2/eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/load.tcl $(SDC_FILE) $(LIB_DIR)/.unpacked \
+		$(FLOW_DIR)/eco.odb
+	rm -rf $(FLOW_DIR)/eco2
+	mkdir -p $(FLOW_DIR)/eco2/reports
+	status=0; \
+	ECO_START=$(FLOW_DIR)/eco.odb ECO_OUT=$@ ECO_ROUTE=incremental ECO_HOLD_WINDOW_PS=7 \
+	  $(TIMED) eco2 timeout 3600 $(OPENROAD) -log $(FLOW_DIR)/logs/eco2.log flow/eco.tcl || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  cp $(FLOW_DIR)/eco.odb $@; \
+	  echo "SECOND PASS FAILED (exit $$status, logs/eco2.log): the first pass's database stands" \
+	    > $(FLOW_DIR)/eco2/reports/eco_summary.txt; \
+	  echo "eco2: SECOND PASS FAILED (exit $$status): the first pass's database stands"; \
+	fi
+
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco2/eco.odb
 	$(TIMED) final $(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
 
 # The ECO stage's pass-through and retry branches, each run once on a copy of the routed database (not part of a build)

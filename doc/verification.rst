@@ -239,7 +239,7 @@ Known weaknesses
   three random starts and from all ones.
 - The equivalence checks of run signoff-3 compare the netlists only with
   ``scan_en`` at 0 and leave out ``scan_out``, which ``scripts/scan_sim.sh``
-  covers. In the comparison of the synthesised netlist with the RTL, 75 of
-  33,810 compare points (register bits of both normalisers, the two
+  covers. In the comparison of the final netlist with the RTL (the ``rtl``
+  check), 75 of 33,810 compare points (register bits of both normalisers, the two
   vertical reduces and one CSR read bit) rest on 64 random runs of 20,000
   cycles and not on a proof.

@@ -213,9 +213,15 @@ puts "eco: $clock_buffers clock pins buffered"
 # every one had over 30 ps of setup at SS. The cause lies upstream of this stage, whose work is to restore the margin
 # once the wires are real. The kit's HB hold cells are left out as in every other stage (set_dont_use on *xp*, for
 # their pin access); BUFx2 in series serves instead.
+# The window: the build's first pass routes the whole block again (ROUTING below), and the new wires move the hold of
+# endpoints that it left alone. In eco-6 (a window of 8 ps, target 12 ps) that move reached -7.5 ps (one endpoint in a
+# hundred moved by more than -1.7 ps), and 5 endpoints that had stood at 8 to 12 ps ended under 6 ps at FF, while every
+# buffered endpoint ended above 6 ps. So the first pass takes every endpoint under 14 ps (the goal of 6 ps and the
+# largest move seen, 7.5 ps, rounded up). The second pass (ECO_ROUTE=incremental, window 7 ps, see the Makefile) then
+# buffers any endpoint that the reroute still brought under the goal, and routes only those nets.
 # The endpoints are gathered before any other timing query, which would free the paths that STA has handed out (a
 # trial stopped on an assertion in STA).
-set hold_window [expr {[info exists ::env(ECO_HOLD_WINDOW_PS)] ? $::env(ECO_HOLD_WINDOW_PS) : 8.0}]
+set hold_window [expr {[info exists ::env(ECO_HOLD_WINDOW_PS)] ? $::env(ECO_HOLD_WINDOW_PS) : 14.0}]
 set hold_target 12.0
 set hold_stages 3
 set setup_floor 10.0
@@ -395,6 +401,20 @@ if {![llength $changed]} {
 foreach inst [$block getInsts] {
     if {![dict exists $changed_names [$inst getName]]} {
         $inst setPlacementStatus LOCKED
+    }
+}
+# In an incremental route the cells around an edit keep their wires and their pins' access points, and a new cell
+# that abuts a flop can take the access of a pin that the edits never touched: eco-5 stopped on DRT-1231 at the
+# scan-enable pin of a flop beside a new buffer. So new cells keep one site free on each side there.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"} {
+    set new_cells {}
+    foreach inst $changed {
+        if {![dict exists $before [$inst getName]]} {
+            lappend new_cells [$inst getName]
+        }
+    }
+    if {[llength $new_cells]} {
+        set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
     }
 }
 detailed_placement

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 
-read_db $flow_dir/eco.odb
+# The second hold pass of the ECO stage writes the database that the final stage starts from.
+read_db $flow_dir/eco2/eco.odb
 prepare_design
 
 # FILL

@@ -6,6 +6,9 @@
 #   stage must take up that net's wires, route it again and finish in its second attempt.
 # The retry run takes a hold window of -4 ps, so that only the few endpoints that miss hold by more than 4 ps at the
 # start get buffers and its routing stays short.
+# Both run with ECO_ROUTE=incremental, as the build's second hold pass does, which is where a build meets these
+# branches: the pass-through when the first pass left no endpoint in the second's window, the retry when the
+# incremental detailed route stops on a pin. ECO_BRANCH_ROUTE=full runs them as the first pass would.
 # Usage: scripts/eco_branches.sh [ROUTED_ODB] [OUT_DIR]
 #        scripts/eco_branches.sh --check pass-through|retry DIR   (judges a finished run's folder again)
 set -euo pipefail
@@ -41,7 +44,7 @@ check_retry() {
   [ -f "$dir/reports/eco_summary.txt" ] || { echo "retry: FAIL (no eco_summary.txt in $dir)"; return 1; }
   [ -f "$dir/eco.log" ] || { echo "retry: FAIL (no eco.log in $dir)"; return 1; }
   [ -f "$dir/eco.odb" ] || { echo "retry: FAIL (no eco.odb in $dir)"; return 1; }
-  if ! grep -q "injected by ECO_FAULT for net" "$dir/eco.log"; then
+  if ! grep -q "injected by ECO_FAULT" "$dir/eco.log"; then
     echo "retry: FAIL (the injected stop is not in the log)"
     return 1
   fi
@@ -79,15 +82,18 @@ for variable in FLOW_HOME FLOW_DIR LIB_DIR SDC_FILE; do
   [ -n "${!variable:-}" ] || fail "$variable is not set (run it through make eco-branches)"
 done
 [ -f "$database" ] || fail "missing database '$database'"
-rm -rf "$out"
 mkdir -p "$out/pass-through" "$out/retry"
 
 run_branch() {
   local name=$1 window=$2 fault=$3
+  # Each branch starts from an empty folder of its own, so that nothing of an earlier run is judged.
+  rm -rf "${out:?}/$name"
+  mkdir -p "$out/$name"
   cp "$database" "$out/$name/start.odb"
   local start=$(date +%s)
   local status=0
   ECO_START="$out/$name/start.odb" ECO_OUT="$out/$name/eco.odb" ECO_HOLD_WINDOW_PS=$window ECO_FAULT=$fault \
+    ECO_ROUTE=${ECO_BRANCH_ROUTE:-incremental} \
     FLOW_THREADS=${ECO_BRANCH_THREADS:-4} timeout 7200 \
     openroad -no_init -exit -log "$out/$name/eco.log" flow/eco.tcl > "$out/$name/eco.out" 2>&1 || status=$?
   echo "eco_branches: $name run took $(($(date +%s) - start)) s (exit $status)"
@@ -95,19 +101,25 @@ run_branch() {
   return $status
 }
 
-# The two runs are independent and go side by side, four threads each.
-run_branch pass-through -1000 "" &
-pass_pid=$!
-run_branch retry -4 retry &
-retry_pid=$!
-pass_status=0
-retry_status=0
-wait $pass_pid || pass_status=$?
-wait $retry_pid || retry_status=$?
+# The two runs are independent and go side by side, four threads each. ECO_BRANCHES may name one of them.
+branches=${ECO_BRANCHES:-pass-through retry}
+pass_status=skipped
+retry_status=skipped
+case " $branches " in *" pass-through "*) run_branch pass-through -1000 "" & pass_pid=$! ;; esac
+case " $branches " in *" retry "*) run_branch retry -4 retry & retry_pid=$! ;; esac
+if [ -n "${pass_pid:-}" ]; then pass_status=0; wait $pass_pid || pass_status=$?; fi
+if [ -n "${retry_pid:-}" ]; then retry_status=0; wait $retry_pid || retry_status=$?; fi
 
+# A branch that was not asked for is reported as not run, never as passed.
 result=0
-[ $pass_status -eq 0 ] || { echo "pass-through: FAIL (the stage exited with $pass_status)"; result=1; }
-[ $retry_status -eq 0 ] || { echo "retry: FAIL (the stage exited with $retry_status)"; result=1; }
-[ $pass_status -ne 0 ] || check_pass_through "$out/pass-through" || result=1
-[ $retry_status -ne 0 ] || check_retry "$out/retry" || result=1
+case $pass_status in
+  skipped) echo "pass-through: NOT RUN (not in ECO_BRANCHES)"; result=1 ;;
+  0) check_pass_through "$out/pass-through" || result=1 ;;
+  *) echo "pass-through: FAIL (the stage exited with $pass_status)"; result=1 ;;
+esac
+case $retry_status in
+  skipped) echo "retry: NOT RUN (not in ECO_BRANCHES)"; result=1 ;;
+  0) check_retry "$out/retry" || result=1 ;;
+  *) echo "retry: FAIL (the stage exited with $retry_status)"; result=1 ;;
+esac
 exit $result

@@ -72,4 +72,4 @@ min = 0.006
 [frozen]
 start = "$flow/route.odb"
 keep = ["placement", "pins", "outline", "logic"]
-reason = "the ECO stage adds hold buffers by an incremental route on the signed-off routed database"
+reason = "the ECO stage adds hold buffers to the signed-off routed database: its first pass routes the block again, its second routes only the nets of its own edits"
