@@ -100,7 +100,9 @@ register of the final netlist equal to the synthesised one.
        ``rst_n``; signoff-2: -4.1 ps into the delay line macro).
        ``scripts/scan_sim.sh`` passed through all 16 chains of the final
        database in the make of run signoff-3, as in the first and second
-       passes.
+       passes. Release 1.1 (run signoff-5): shift-mode hold +11.6 ps at FF,
+       +20.5 ps at TT and +26.3 ps at SS, equal to ``func``, and the scan
+       simulation passed again on its final database.
    * - R10
      - At three levels an output pixel reaches about 17 raw columns to each
        side, past the 8-column apron, so adjacent stripes can differ at the

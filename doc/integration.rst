@@ -8,14 +8,25 @@ needs to place the two instances and to close timing, power and test around
 them. The ports, registers and frame rules are in the interface
 specification, and the arithmetic and pipeline in the specification.
 
-Unless a section names another run, every figure below comes from run
-signoff-3, the recorded sign-off of commit 1841acb. It passed, with 28 checks
-passed and the other six not applicable. In that run the final netlist was
-proved equal to the synthesised netlist on all 62 compared outputs and the
-next states of all 10,932 registers, and equal to the RTL on the same 62
-outputs. Against the RTL, 11,122 of 11,197 register next states were proved,
-and the other 75 compare points rest on 64 random runs of 20,000 cycles with
-no difference. Both proofs hold ``scan_en`` at 0 and leave out the 16
+These notes are for release 1.1 (run signoff-5, the recorded sign-off of
+commit 04e4fae). Release 1.1 is release 1.0's layout with a new ECO stage:
+8,633 hold buffers and the block's wires routed again, with the same
+placement, pins, outline, macros and clock trees ("Release 1.1", in
+``runs/``). The hold margin and the insertion delays below are signoff-5's.
+Unless a section names another run, every other figure below comes from run
+signoff-3, the recorded sign-off of release 1.0 (commit 1841acb), and was
+not measured again on release 1.1: the crossing slacks, the clock arrivals
+at each corner and in the Liberty models, the view SDCs' reference
+registers and the port slack table. The ports do not move with the ECO
+(the sign-off's ``[frozen]`` check keeps them).
+
+Run signoff-5 passed, with 28 checks passed and the other six not
+applicable. In that run the final netlist was proved equal to the
+synthesised netlist on all 62 compared outputs and the next states of all
+10,932 registers, and equal to the RTL on the same 62 outputs. Against the
+RTL, 11,121 of 11,197 register next states were proved, and the other 76
+compare points rest on 64 random runs of 20,000 cycles with no difference
+(75 in signoff-3). Both proofs hold ``scan_en`` at 0 and leave out the 16
 ``scan_out`` ports. The 12 bench runs passed on the synthesised and on the
 final netlist, each from three random starting states and from all ones.
 
@@ -196,17 +207,20 @@ The top's tree is balanced on 350 ps at SS at every ISP block, and the block
 must stay at or under 350 ps for ``clk`` and 420 ps for ``ctrl_clk``. The
 project measures insertion as the latest late arrival at any register or
 macro clock pin at SS (``scripts/check_targets.tcl``). That check ran in the
-same make as run signoff-3, on its final database extracted with the
+same make as run signoff-5, on its final database extracted with the
 platform's rcx rules:
 
 ============ ================ ============= ================ ============ ======
 clock        latest           mean          earliest         pins         limit
 ============ ================ ============= ================ ============ ======
-``clk``      316.5 ps         295.2 ps      263.6 ps         10,744       350 ps
-``ctrl_clk`` 278.4 ps         276.2 ps      274.5 ps         195          420 ps
+``clk``      317.5 ps         294.4 ps      262.9 ps         10,744       350 ps
+``ctrl_clk`` 279.6 ps         277.8 ps      276.1 ps         195          420 ps
 ============ ================ ============= ================ ============ ======
 
-The margin is 33.5 ps for ``clk``, whose skew is 52.8 ps against 80. The
+The margin is 32.5 ps for ``clk``, whose skew is 54.7 ps against 80. In
+release 1.0 (signoff-3) the ``clk`` figures were 316.5, 295.2 and 263.6 ps,
+with 52.8 ps of skew: the ECO's reroute of the clock nets moved them by
+about 1 ps. The
 seven macro clock pins load the tree with the pin capacitance of the
 typical-only views, so their arrivals are estimates.
 
@@ -290,28 +304,45 @@ The tightest input for setup is ``s_axis_tvalid`` (into
 Hold margin at the top
 ----------------------
 
-Flat timing of a block inside a top has been seen 4 to 6 ps worse in hold
-than the block timed alone. The top can take only the hold margin that the
-block leaves. In run signoff-3, functional mode, from its sign-off timing:
+The sign-off command's notes on closing (``signoff help closing``, section
+"asap7, at 20,000 cells and more") record hold inside a block reading 4 to
+6 ps worse when a top times it flat than when the block is timed alone, and
+advise leaving that margin in the block. No run of this project has timed
+the block flat inside a top. Release 1.1 leaves at least 6 ps: the project's
+sign-off configuration holds ``hold_slack_ns`` to at least 0.006 ns as a
+goal, and the ECO stage buffers every endpoint that the routed wires leave
+short ("Release 1.1", in ``runs/``).
 
-====== ============ ================ ================ =================
-corner worst hold   endpoints within endpoints within endpoints within
-                    4 ps             6 ps             10 ps
-====== ============ ================ ================ =================
-SS     +4.8 ps      0                1                2
-TT     +8.8 ps      0                0                3
-FF     +3.5 ps      6                373              2,976
-====== ============ ================ ================ =================
+Hold in run signoff-5 (commit 04e4fae), from the sign-off's timing of the
+final layout with its own extraction (``scripts/hold_counts.py``):
 
-There are 23,414 endpoints. At FF the block leaves 3.5 ps, so a flat top
-would miss hold on up to 373 of them. Until the block shows at least +6 ps of
-hold at FF, the top must time it through its Liberty models and not flat. At
-SS and TT the worst endpoint is the entry register of ``rst_n``, whose slack
-rests on the 0 ps minimum input delay, so the top's own reset path sets it.
-Run signoff-3 was routed with 5 ps of hold margin at global route, and the
-ECO stage then buffered 164 endpoints that were within 3 ps of a hold miss at
-FF. The FF endpoints within 6 ps include five macro data and address pins
-(``u_lap_delay.u_lap_delay1`` at +4.9 ps), whose figures are estimates.
+====== ====== ============ ================ ================ =================
+mode   corner worst hold   endpoints under  endpoints under  endpoints under
+                           4 ps             6 ps             10 ps
+====== ====== ============ ================ ================ =================
+func   FF     +11.6 ps     0                0                0
+func   TT     +20.5 ps     0                0                0
+func   SS     +26.3 ps     0                0                0
+shift  FF     +11.6 ps     0                0                0
+shift  TT     +20.5 ps     0                0                0
+shift  SS     +26.3 ps     0                0                0
+====== ====== ============ ================ ================ =================
+
+There are 23,414 endpoints in each mode. No endpoint is under 10 ps at any corner
+in either mode. The worst, +11.6 ps at FF, is a data input of the fine line
+macro ``u_fine_window.u_fine_line1`` (``wd_in[39]``), whose figure is an
+estimate; the worst register endpoint at FF is a scan-data pin in
+``u_remosaic`` at +11.8 ps. A top that times the block flat and reads hold
+6 ps worse than the block alone still keeps +5.6 ps. The ECO stage reached
+this by buffering, in its first pass, every endpoint under 14 ps at FF or SS
+on the routed block's own extraction: 8,313 endpoints, 8,633 BUFx2
+(617 um2 more cell area in the sign-off's count, 13,668 against 13,050 um2,
+and 1.0 mW more power at SS, 82.3 against 81.3 mW, both estimates).
+
+Release 1.0 (run signoff-3) left +3.5 ps at FF, with 6 endpoints under
+4 ps, 373 under 6 ps and 2,976 under 10 ps; a top that times release 1.0
+flat would miss hold on up to 373 of them and should time it through its
+Liberty models instead.
 
 Power
 -----

@@ -122,7 +122,8 @@ constant delays, at a load average of about 12. The wall time follows the load, 
 programs were also run side by side on every entry on the same day: 39.0 s
 against 26.5 s in all, and 23.1 s against 17.1 s for ``tall``. In the recorded
 run signoff-3 the twelve runs took 20.6 s of simulator CPU time, 12.6 s of it
-in ``tall``.
+in ``tall``, and in run signoff-5 (release 1.1, the same RTL and bench, with
+the record's flow running beside it) 29.4 s.
 
 Three checks of these runs have not yet been seen to fail on a bad input: no
 output frame before its input frame, the one-row limit on taking a pixel
@@ -135,11 +136,11 @@ period check on ``+period_ns=1.5``.
 Coverage and mutants
 --------------------
 
-In run signoff-3 the coverage check reached 99.9% of the RTL's lines (954 of
+In runs signoff-3 and signoff-5 the coverage check reached 99.9% of the RTL's lines (954 of
 955) and 99.4% of its branches (486 of 489), with no exclusion. The line not
 reached is line 144 of ``dnr_normalize``, and the branches are at lines 144
 and 149 of ``dnr_normalize`` and line 240 of ``dnr_stream_in``. CI runs the
-same check. The mutant check of run signoff-3 caught 27 of 30 mutants over
+same check. The mutant check of runs signoff-3 and signoff-5 caught 27 of 30 mutants over
 all modules (90%), with two more proved equivalent and one set aside, and 19
 of 20 in control logic (95%). Earlier runs gave the same figures:
 ``signoff run --only coverage`` at commit 66c7e96, ``signoff run --only
@@ -196,7 +197,8 @@ Other checks
 - ``scripts/reset_sim.sh``: a four-state simulation in Icarus of the RTL
   mapped to Yosys generic gates, with every register starting unknown. Both
   resets are held for 32 cycles, and the script fails if any control output
-  is unknown after that. It passed in the make of run signoff-3. It was seen
+  is unknown after that. It passed in the makes of runs signoff-3 and
+  signoff-5. It was seen
   to fail on a copy of ``dnr_csr`` with one register left without reset. A
   wrapper copy with ``read_q`` left without reset still passed, because that
   register reaches only data.
@@ -206,24 +208,36 @@ Other checks
   from Liberty. Every bit must come out after exactly the chain's length with
   the chain's polarity (each SDFH inverts). On the placed database of run
   place-2, on the final database of the first pass (``make signoff`` at
-  commit 35e0b21) and on the final database of run signoff-3 all 16 chains
-  pass. In run signoff-3 fifteen ``clk`` chains hold 715 or 716 flops and
+  commit 35e0b21) and on the final databases of runs signoff-3 and
+  signoff-5 all 16 chains pass. In run signoff-3 fifteen ``clk`` chains hold 715 or 716 flops and
   the ``ctrl_clk`` chain 195. It was seen to fail on a copy with one flop's
   scan enable tied low, one with a chain cut and rejoined, and one with a
   cell that has no model. It proves connection, order and polarity, not hold.
 - ``scripts/check_floorplan.tcl``: holds the placed database to the floorplan
-  and scan targets. It passed all 58 of its checks on the placed database of
-  run signoff-3. It was seen to fail on a database with one macro flipped,
+  and scan targets. It passed all 58 of its checks on the placed databases of
+  runs signoff-3 and signoff-5. It was seen to fail on a database with one macro flipped,
   one pin moved and one chain cut.
 - ``scripts/check_targets.tcl``: insertion delay and skew of each clock at
   SS over every register and macro clock pin, the utilisation of the core and
   the SLVT share of cells, each against its target. A missed target must
   stand in ``signoff/pending`` under its own key, and a key there must name a
-  missed target. On the final database of run signoff-3 every target was
-  met and ``signoff/pending`` was empty. It was seen to fail on a placed
+  missed target. On the final databases of runs signoff-3 and signoff-5
+  every target was met and ``signoff/pending`` was empty. It was seen to fail on a placed
   database (no clock tree) and on the global-route database of run grt-2
   while the skew row still stood in the pending list after the skew had been
   met.
+- ``scripts/hold_counts.py``: reads the sign-off's timing facts of a run
+  and prints, for each mode and corner, the worst hold slack and the number
+  of endpoints under 4, 6 and 10 ps. It judges nothing (the sign-off's
+  ``slack`` check and its goal on ``hold_slack_ns`` do). It was seen to fail
+  on a missing folder and on a slack line whose figure is not a number.
+- ``scripts/eco_branches.sh`` (``make eco-branches``): runs the ECO stage's
+  pass-through and retry branches, each on a copy of a routed database, with
+  the second pass's incremental route, and judges each from its summary and
+  log. On a copy of run signoff-5's routed database both
+  passed (pass-through in 215 s; retry in 3,366 s, with the injected stop's
+  net routed again in the second attempt), and each branch's checker was
+  seen to fail on the other branch's folder ("Release 1.1").
 
 Known weaknesses
 ----------------
@@ -237,9 +251,9 @@ Known weaknesses
   shows the function of the netlists and not their timing. In run signoff-3
   all twelve runs passed on the synthesised and the final netlist, each from
   three random starts and from all ones.
-- The equivalence checks of run signoff-3 compare the netlists only with
+- The equivalence checks of run signoff-5 compare the netlists only with
   ``scan_en`` at 0 and leave out ``scan_out``, which ``scripts/scan_sim.sh``
   covers. In the comparison of the final netlist with the RTL (the ``rtl``
-  check), 75 of 33,810 compare points (register bits of both normalisers, the two
-  vertical reduces and one CSR read bit) rest on 64 random runs of 20,000
-  cycles and not on a proof.
+  check), 76 of 33,810 compare points (75 in run signoff-3: register bits of
+  both normalisers, the two vertical reduces and one CSR read bit) rest on 64
+  random runs of 20,000 cycles and not on a proof.

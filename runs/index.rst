@@ -49,6 +49,22 @@ grt-7     1841acb global route +15.1    0          +5.0      0                  
 route-5   1841acb detail route                               0        0                 third_pass.rst
 eco-2     1841acb ECO          +30.6               -7.5               0                 third_pass.rst
 signoff-3 1841acb sign-off     +24.3               +3.5               0   18,337 um2    third_pass.rst
+eco-3     466b800 ECO                                                                     release_1_1.rst
+eco-4     466b800 ECO                                                                     release_1_1.rst
+eco-5     466b800 ECO                                                                     release_1_1.rst
+eco-6     02ec351 ECO          +29.9               +5.0               0                 release_1_1.rst
+eco-7     04e4fae ECO                                                                     release_1_1.rst
+place-8   02ec351 placement    +10.4    0                                 17,176 um2    release_1_1.rst
+cts-10    02ec351 clock tree   +15.9    0          +4.4                   18,440 um2    release_1_1.rst
+grt-8     02ec351 global route +15.1    0          +5.0      0                          release_1_1.rst
+route-6   02ec351 detail route                               0        0                 release_1_1.rst
+place-9   04e4fae placement    +10.4    0                                 17,176 um2    release_1_1.rst
+cts-11    04e4fae clock tree   +15.9    0          +4.4                   18,440 um2    release_1_1.rst
+grt-9     04e4fae global route +15.1    0          +5.0      0                          release_1_1.rst
+route-7   04e4fae detail route                               0        0                 release_1_1.rst
+eco-8     04e4fae ECO          +35.7               +8.0               0                 release_1_1.rst
+eco-9     04e4fae ECO          +35.7               +8.0               0                 release_1_1.rst
+signoff-5 04e4fae sign-off     +35.7               +11.6              0   18,954 um2    release_1_1.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -89,3 +105,26 @@ eco-1's; it added 164 hold buffers and routed the block again with no
 violation. signoff-3 gave SIGNOFF PASS.
 The release run, ``signoff run --release`` on the same build, gave SIGNOFF
 PASS with every recorded figure within 2% (release record "Release 1.0").
+
+eco-3 to eco-7 are the trials of release 1.1's ECO stage, each on a copy of a
+routed database of release 1.0's flow ("Release 1.1"). eco-3 to eco-5 routed
+incrementally and did not finish: eco-3 had 2.4 million violations after its
+first pass, eco-4 922,649 by 30% of its first pass, and eco-5 304 after its
+second pass before it stopped on DRT-1231. eco-6 routed in full; its figures are those of its preview
+sign-off (``signoff run --only slack,frozen,goals``), after routing. eco-7, a
+second pass on eco-6's database with the ECO stage of commit 04e4fae before
+it was committed, was cut off by a machine stop during its detailed route.
+
+place-8 to route-6 are the first clean-clone run of release 1.1 (signoff-4,
+commit 02ec351), cut off by a machine stop in its ECO stage; its placement,
+tree and global-route reports were those of place-7, cts-9 and grt-7, and
+its routed database, written as DEF, differed from release 1.0's only by the
+six renamed ``ctrl_clk_balance`` nets.
+
+place-9 to signoff-5 are the recorded run of release 1.1: ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 04e4fae with an empty
+build folder and an empty ``HOME``. Its placement, tree and global-route
+reports give place-7's, cts-9's and grt-7's figures. eco-8 is the ECO
+stage's first pass and eco-9 its second; their figures are the stage's own
+extraction after routing (eco-9 passed eco-8's database through).
+
