@@ -15,9 +15,9 @@ placement, pins, outline, macros and clock trees ("Release 1.1", in
 ``runs/``). The hold margin and the insertion delays below are signoff-5's.
 Unless a section names another run, every other figure below comes from run
 signoff-3, the recorded sign-off of release 1.0 (commit 1841acb), and was
-not measured again on release 1.1: the crossing slacks, the clock arrivals
-at each corner and in the Liberty models, the view SDCs' reference
-registers and the port slack table. The ports do not move with the ECO
+not measured again on release 1.1: the clock arrivals at each corner and
+in the Liberty models. The crossing and port slacks and the view SDCs'
+reference registers are signoff-5's. The ports do not move with the ECO
 (the sign-off's ``[frozen]`` check keeps them).
 
 Run signoff-5 passed, with 28 checks passed and the other six not
@@ -87,7 +87,8 @@ have been read back:
 - each SDC must read against the netlist at its corner without a warning.
 
 A warning while the netlist, a SPEF, an SDC or the abstract is read stops
-the step. In run signoff-3, ``make views`` took 482 s at eight threads, and
+the step. In run signoff-3, ``make views`` took 482 s at eight threads (760 s
+in run signoff-5, beside other work), and
 the three SPEF files came from the sign-off extraction. The LEF had 184 signal
 pins, each Liberty file 184 pins and 264 timing arc sets, and all six SDC
 files read without a warning.
@@ -181,27 +182,29 @@ taken to meet at the ports, and the block has no synchroniser between the
 domains.
 
 The crossings bound how far the two edges may part. Worst slacks across them
-in functional mode, from STA sessions at each corner on the final database of
-run signoff-3 with its sign-off extraction:
+in functional mode, from the hand-off views of run signoff-5 (its netlist,
+SPEF and functional view SDC of each corner, with that corner's Liberty, one
+corner a session; ``scripts/report_ports.tcl``). In each session the worst
+setup and hold of all endpoints equal the sign-off's for that corner.
 
 =========================== ========== ========== ========== ==========
 crossing                    hold SS    hold TT    hold FF    setup SS
 =========================== ========== ========== ========== ==========
-``ctrl_clk`` to ``clk``     +39.5 ps   +22.2 ps   +5.1 ps    +191.0 ps
-``clk`` to ``ctrl_clk``     +82.7 ps   +68.0 ps   +49.9 ps   +230.5 ps
+``ctrl_clk`` to ``clk``     +52.8 ps   +32.5 ps   +14.0 ps   +190.8 ps
+``clk`` to ``ctrl_clk``     +69.4 ps   +61.1 ps   +48.3 ps   +247.9 ps
 =========================== ========== ========== ========== ==========
 
-The worst hold path from ``ctrl_clk`` runs from ``u_csr.write_data_q[29]`` to
-``u_filter_fine.g_table[0].g_entry[19].entry_q[5]`` at SS and TT, and from
-``u_csr.level_q[1][7]`` to ``u_stream_in.g_entry[1].entry_q[59]`` at FF. The
-worst setup path from ``ctrl_clk`` ends at ``scan_out[2]``, the output of the
-``ctrl_clk`` chain, which is timed on ``clk``. The worst hold path into
-``ctrl_clk`` runs from ``u_stream_in.sticky_q[2]`` to ``u_csr.irq_q`` at TT
-and FF. At SS, and for setup, it starts at ``scan_in[2]``, which is timed on
+The worst hold path from ``ctrl_clk`` runs from ``u_csr.write_data_q[19]`` to
+``u_filter_fine.g_table[0].g_entry[26].entry_q[3]`` at SS and TT, and from
+``u_csr.level_q[2][13]`` to ``u_stream_in.g_entry[1].entry_q[87]`` at FF.
+The worst setup path from ``ctrl_clk`` ends at ``scan_out[2]``, the output of
+the ``ctrl_clk`` chain, which is timed on ``clk``. The worst hold path into
+``ctrl_clk`` runs from ``u_stream_in.sticky_q[2]`` to ``u_csr.irq_q`` at FF.
+At SS and TT, and for setup, it starts at ``scan_in[2]``, which is timed on
 ``clk``, and ends at the scan input of ``u_csr.level_q[1][5]``. ``ctrl_clk``
-may therefore reach its port up to 49 ps after ``clk`` reaches its own, but
-not more than 5 ps before it. These limits are arithmetic on the FF slacks
-and were not run with shifted clocks.
+may therefore reach its port up to 48 ps after ``clk`` reaches its own, but
+not more than 14 ps before it (release 1.0: 49 and 5 ps). These limits are
+arithmetic on the FF slacks and were not run with shifted clocks.
 
 The top's tree is balanced on 350 ps at SS at every ISP block, and the block
 must stay at or under 350 ps for ``clk`` and 420 ps for ``ctrl_clk``. The
@@ -266,40 +269,45 @@ a ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF. In shift mode both clo
 run at 10 ns, ``ctrl_clk`` is divided by one, ``scan_en`` is held at 1 and
 every port has 4000 ps in and out.
 
-The view SDCs of run signoff-3 resolve the budgets against these registers
-and arrivals:
+The view SDCs of run signoff-5 resolve the budgets against these registers
+and arrivals (written in each SDC's comments):
 
 ====== ============ ============================================================ ========== ==========
 corner clock        reference register                                           early (ps) late (ps)
 ====== ============ ============================================================ ========== ==========
-SS     ``clk``      ``u_lap_delay.below_word_q[9]``                              256.259    295.288
-SS     ``ctrl_clk`` ``u_csr.irq_enable_q[2]``                                    243.058    276.181
-TT     ``clk``      ``u_remosaic.taps_q[11]``                                    197.313    226.244
-TT     ``ctrl_clk`` ``u_csr.height_q[8]``                                        183.334    207.737
-FF     ``clk``      ``u_lap_delay.lap_delay_q[315]``                             164.520    187.989
-FF     ``ctrl_clk`` ``u_csr.rdata_q[2]``                                         148.575    167.921
+SS     ``clk``      ``u_lap_delay.below_word_q[9]``                              255.496    294.515
+SS     ``ctrl_clk`` ``u_csr.level_q[1][16]``                                     244.644    277.797
+TT     ``clk``      ``u_filter_fine.g_unit[2].u_weight.scaled_s4[17]``           196.831    225.598
+TT     ``ctrl_clk`` ``u_csr.rdata_q[30]``                                        184.785    209.250
+FF     ``clk``      ``u_stream_in.row_history_q[268]``                           164.247    187.377
+FF     ``ctrl_clk`` ``u_csr.read_addr_q[8]``                                     149.865    169.292
 ====== ============ ============================================================ ========== ==========
 
 At SS, for example, the input stream's ``set_input_delay -max`` is
-425 + 295.288 = 720.288 ps, and the output stream's ``set_output_delay -max``
-is 470 - 295.288 = 174.712 ps.
+425 + 294.515 = 719.515 ps, and the output stream's ``set_output_delay -max``
+is 470 - 294.515 = 175.485 ps. In release 1.0 (signoff-3) the SS reference
+was the same ``clk`` register at 295.288 ps late; the ECO's reroute moved the
+arrivals by under 1 ps.
 
 With these budgets the ports have the following worst slacks in functional
-mode, from the same STA sessions on run signoff-3. Their worst setup and hold
-slacks at each corner equal those of the sign-off timing.
+mode, from the same sessions on the views of run signoff-5:
 
 ====== ================= ================= =================== ==================
 corner inputs, setup     inputs, hold      outputs, setup      outputs, hold
 ====== ================= ================= =================== ==================
-SS     +79.7 ps          +4.8 ps           +140.1 ps           +95.4 ps
-TT     +187.0 ps         +8.8 ps           +222.4 ps           +64.8 ps
-FF     +242.2 ps         +4.5 ps           +269.4 ps           +46.1 ps
+SS     +81.9 ps          +26.3 ps          +145.1 ps           +96.3 ps
+TT     +188.8 ps         +22.6 ps          +225.6 ps           +65.7 ps
+FF     +244.0 ps         +12.0 ps          +271.0 ps           +46.8 ps
 ====== ================= ================= =================== ==================
 
 The tightest input for setup is ``s_axis_tvalid`` (into
 ``u_stream_in.valid_output_copy_q``) at every corner. For hold it is
-``rst_n`` (into its entry register ``rst_q``) at SS and TT, and
-``s_axis_tdata[6]`` at FF.
+``scan_in[6]`` (into the scan input of ``u_lap_delay.above_word_q[26]``) at
+SS, and ``s_axis_tdata[7]`` (into ``u_stream_in.g_entry[0].entry_q[7]``) at
+TT and FF. The tightest output is ``m_axis_tvalid`` for setup at SS and TT
+and ``scan_out[14]`` for hold at every corner. In release 1.0 the inputs'
+hold was +4.8, +8.8 and +4.5 ps at SS, TT and FF, on ``rst_n`` and
+``s_axis_tdata[6]``; the ECO stage buffered those entry registers.
 
 Hold margin at the top
 ----------------------
@@ -398,8 +406,8 @@ other 15 chains hold the 10,737 ``clk`` flops, 715 or 716 each. Which chain
 falls on ``ctrl_clk`` depends on placement, so the tester must take the chain
 map from the run that made its views.
 
-The sign-off proofs do not cover shift. In the same make as run signoff-3, a
-shift simulation of the netlist of its final database
+The sign-off proofs do not cover shift. In the same makes as runs signoff-3
+and signoff-5, a shift simulation of the netlist of its final database
 (``scripts/scan_sim.sh``) passed on all 16 chains. A pseudo-random pattern
 came out of each ``scan_out`` port exactly as many edges after it went in as
 the chain has flops. It comes out inverted on chains 0, 2, 5 and 14, so the

@@ -231,6 +231,13 @@ Other checks
   of endpoints under 4, 6 and 10 ps. It judges nothing (the sign-off's
   ``slack`` check and its goal on ``hold_slack_ns`` do). It was seen to fail
   on a missing folder and on a slack line whose figure is not a number.
+- ``scripts/report_ports.tcl``: times the hand-off views of a build (netlist,
+  SPEF and functional view SDC of one corner, with that corner's Liberty) and
+  prints the worst slacks at the ports and across the two clocks for the
+  integration notes, with the worst of all endpoints. It judges nothing; on
+  the views of run signoff-5 its worst setup and hold of all endpoints equal
+  the sign-off's at each corner. It was seen to stop on a missing view and on
+  an unknown corner.
 - ``scripts/eco_branches.sh`` (``make eco-branches``): runs the ECO stage's
   pass-through and retry branches, each on a copy of a routed database, with
   the second pass's incremental route, and judges each from its summary and

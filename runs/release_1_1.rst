@@ -33,7 +33,7 @@ record (signoff-5)           clean clone of 04e4fae, empty     SIGNOFF PASS 3 h 
 release                      the same build                    SIGNOFF PASS 25 min
 branch test                  copy of signoff-5's routed        both PASS    56 min
                              database
-CI rehearsal                 clean clone of 04e4fae, empty     @@CIV@@
+CI rehearsal                 clean clone of 04e4fae, empty     pass         32 min
                              ``HOME``
 ============================ ================================= ============ ===========
 
@@ -413,9 +413,10 @@ No check is open and ``signoff/pending`` is empty. These stand:
   still met: ``clk`` insertion 317.5 against 316.5 ps, skew 54.7 against
   52.8 ps, ``clk`` port skew 27.1 against 25.5 ps, worst signal slew 0.265
   against 0.233 ns, power 82.3 against 81.3 mW.
-* The integration notes' crossing slacks, clock arrivals at each corner,
-  view SDC references and port slack table are release 1.0's and were not
-  measured again on release 1.1.
+* The integration notes' clock arrivals at each corner and in the Liberty
+  models are release 1.0's and were not measured again on release 1.1; its
+  crossing and port slacks (``scripts/report_ports.tcl`` on signoff-5's
+  views) and view SDC references are release 1.1's.
 * The second pass's fallback, where the first pass's database stands if
   the second pass stops or runs over an hour (Makefile), has not run.
 * The bench's twelve runs took 29.4 s of simulation in signoff-5, against

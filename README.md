@@ -199,13 +199,14 @@ together and every step timed (`time:` lines):
   database, `scripts/check_floorplan.tcl` and the scan shift simulation
   through all 16 chains, `scripts/scan_sim.sh`.
 
-`.ci/run` from a clean clone of commit d204079 with an empty `HOME` passed in
-20 minutes (1,170 s), at low priority, sharing its first twelve minutes with
-the release run. Its steps took: synthesis 424 s, floorplan 21 s, grid 104 s,
-scan 12 s, placement 304 s, `signoff run --early` 132 s, floorplan check 17 s
-and scan simulation 120 s on one branch, and the RTL checks 528 s and the
-reset simulation 201 s on the other. Commits after d204079 change the README
-and records only.
+`.ci/run` from a clean clone of commit 04e4fae with an empty `HOME` passed in
+32 minutes (1,891 s), at low priority, beside the release run and other
+work on the same machine. Its steps took: synthesis 576 s, floorplan 113 s,
+grid 539 s, scan 87 s, placement 303 s, `signoff run --early` 129 s,
+floorplan check 12 s and scan simulation 124 s on one branch, and the RTL
+checks 1,053 s and the reset simulation 431 s on the other. Commits after
+04e4fae change documents, records and `scripts/report_ports.tcl`, which CI
+does not run.
 
     make signoff
 
@@ -221,7 +222,10 @@ on the final database, `scripts/check_targets.tcl` and
 `views`). `make eco-branches` runs the ECO stage's pass-through and retry
 branches on a copy of `build/flow/route.odb` (about an hour), and
 `python3 scripts/hold_counts.py` prints the hold table of the last sign-off
-run.
+run. `CORNER=SS openroad -no_init -exit scripts/report_ports.tcl` (with
+`FLOW_HOME`, `FLOW_DIR`, `LIB_DIR` and `DESIGN_TOP` set as the Makefile sets
+them) prints the port and crossing slacks that a top sees through the views
+of one corner.
 Results go to `build/`, which is never committed. `FLOW_DIR` builds into
 another folder, and `signoff run signoff/fowler_dnr.toml -D flow=FOLDER`
 judges it. `signoff run signoff/fowler_dnr.toml --release --out
