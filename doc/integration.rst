@@ -227,25 +227,31 @@ about 1 ps. The
 seven macro clock pins load the tree with the pin capacitance of the
 typical-only views, so their arrivals are estimates.
 
-For balancing at every corner, the sign-off timing of run signoff-3 reports
+For balancing at every corner, the sign-off timing of run signoff-5 reports
 the arrival at each register clock pin midway between early and late, and
 each Liberty model carries a minimum and a maximum clock tree path on its
-clock pins:
+clock pins (``scripts/clock_arrivals.py`` on signoff-5's sign-off folder and
+views):
 
 ====== =========================== =========================== ================== ====================
 corner ``clk`` registers           ``ctrl_clk`` registers      ``clk`` Liberty    ``ctrl_clk`` Liberty
        (earliest / mean / latest)  (earliest / mean / latest)  (min / max, rise)  (min / max, rise)
 ====== =========================== =========================== ================== ====================
-SS     246.7 / 275.8 / 298.1 ps    258.1 / 259.6 / 261.6 ps    222.2 / 279.8 ps   229.0 / 239.5 ps
-TT     189.6 / 211.8 / 230.7 ps    194.2 / 195.5 / 197.4 ps    174.1 / 219.4 ps   177.0 / 185.0 ps
-FF     157.8 / 176.3 / 193.5 ps    156.9 / 158.2 / 160.2 ps    147.2 / 186.1 ps   145.6 / 152.4 ps
+SS     245.9 / 275.0 / 299.6 ps    259.7 / 261.2 / 262.8 ps    221.5 / 280.9 ps   230.5 / 240.6 ps
+TT     188.9 / 211.2 / 232.1 ps    195.7 / 197.0 / 198.5 ps    173.5 / 220.8 ps   178.4 / 186.0 ps
+FF     157.0 / 175.8 / 194.9 ps    158.2 / 159.6 / 161.1 ps    146.3 / 187.5 ps   146.8 / 153.2 ps
 ====== =========================== =========================== ================== ====================
 
 The register figures cover 10,737 ``clk`` and 195 ``ctrl_clk`` pins and leave
 out the macros. The Liberty figures come from the models that ``make views``
-wrote in run signoff-3, with an ideal edge at the clock port. The port
-budgets count from the register nearest the mean (see Port timing), so a top
-that balances on the mean register arrival keeps the budgets as written.
+wrote in run signoff-5, each in an OpenROAD session with that corner alone,
+with an ideal edge at the clock port. In release 1.0 (signoff-3) the same
+figures were, at SS, 246.7 / 275.8 / 298.1 ps and 258.1 / 259.6 / 261.6 ps
+at the registers and 222.2 / 279.8 ps and 229.0 / 239.5 ps in the Liberty
+models; at FF, 157.8 / 176.3 / 193.5 ps, 156.9 / 158.2 / 160.2 ps,
+147.2 / 186.1 ps and 145.6 / 152.4 ps. The port budgets count from the
+register nearest the mean (see Port timing), so a top that balances on the
+mean register arrival keeps the budgets as written.
 
 Port timing
 -----------

@@ -231,6 +231,14 @@ Other checks
   of endpoints under 4, 6 and 10 ps. It judges nothing (the sign-off's
   ``slack`` check and its goal on ``hold_slack_ns`` do). It was seen to fail
   on a missing folder and on a slack line whose figure is not a number.
+- ``scripts/clock_arrivals.py``: reads the sign-off's timing facts of a run
+  (the arrival at each register clock pin in functional mode) and the
+  Liberty models of ``make views``, and prints for each corner the earliest,
+  mean and latest register arrival of each clock and the models' minimum and
+  maximum clock tree paths, for the integration notes. It judges nothing. It
+  was seen to fail on a missing folder, on an arrival that is not a number,
+  on a corner without ``ctrl_clk`` sinks and on a Liberty model without a
+  maximum clock tree path.
 - ``scripts/report_ports.tcl``: times the hand-off views of a build (netlist,
   SPEF and functional view SDC of one corner, with that corner's Liberty) and
   prints the worst slacks at the ports and across the two clocks for the

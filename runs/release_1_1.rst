@@ -413,12 +413,16 @@ No check is open and ``signoff/pending`` is empty. These stand:
   still met: ``clk`` insertion 317.5 against 316.5 ps, skew 54.7 against
   52.8 ps, ``clk`` port skew 27.1 against 25.5 ps, worst signal slew 0.265
   against 0.233 ns, power 82.3 against 81.3 mW.
-* The integration notes' clock arrivals at each corner and in the Liberty
-  models are release 1.0's and were not measured again on release 1.1; its
-  crossing and port slacks (``scripts/report_ports.tcl`` on signoff-5's
-  views) and view SDC references are release 1.1's.
 * The second pass's fallback, where the first pass's database stands if
   the second pass stops or runs over an hour (Makefile), has not run.
 * The bench's twelve runs took 29.4 s of simulation in signoff-5, against
   an aim of 30 s.
 * Four mutants survive, each analysed in the verification plan.
+
+Measured on the same build after the record was first written: the
+integration notes' clock arrivals at each corner and the Liberty models'
+clock tree paths, which were still release 1.0's, now come from signoff-5's
+sign-off folder and views (``scripts/clock_arrivals.py``), as do its
+crossing and port slacks (``scripts/report_ports.tcl``) and view SDC
+references. At SS the ``clk`` registers arrive at 245.9 / 275.0 / 299.6 ps
+(earliest / mean / latest; release 1.0: 246.7 / 275.8 / 298.1 ps).

@@ -222,7 +222,8 @@ on the final database, `scripts/check_targets.tcl` and
 `views`). `make eco-branches` runs the ECO stage's pass-through and retry
 branches on a copy of `build/flow/route.odb` (about an hour), and
 `python3 scripts/hold_counts.py` prints the hold table of the last sign-off
-run. `CORNER=SS openroad -no_init -exit scripts/report_ports.tcl` (with
+run, and `python3 scripts/clock_arrivals.py` its clock arrivals at each
+corner with the views' clock tree paths. `CORNER=SS openroad -no_init -exit scripts/report_ports.tcl` (with
 `FLOW_HOME`, `FLOW_DIR`, `LIB_DIR` and `DESIGN_TOP` set as the Makefile sets
 them) prints the port and crossing slacks that a top sees through the views
 of one corner.
