@@ -107,7 +107,8 @@ $(FLOW_DIR)/eco2/eco.odb: flow/eco.tcl flow/eco_extract.tcl flow/load.tcl $(SDC_
 $(FLOW_DIR)/final.odb: flow/final.tcl flow/load.tcl $(FLOW_DIR)/eco2/eco.odb
 	$(TIMED) final $(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
 
-# The ECO stage's pass-through and retry branches, each run once on a copy of the routed database (not part of a build)
+# The ECO stage's pass-through and retry branches, each run once on a copy of the routed database, and the second
+# pass's fallback rule run by make on another copy (not part of a build)
 eco-branches: $(FLOW_DIR)/route.odb
 	$(TIMED) eco-branches bash scripts/eco_branches.sh $(FLOW_DIR)/route.odb build/eco_branches
 

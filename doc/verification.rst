@@ -252,7 +252,16 @@ Other checks
   log. On a copy of run signoff-5's routed database both
   passed (pass-through in 215 s; retry in 3,366 s, with the injected stop's
   net routed again in the second attempt), and each branch's checker was
-  seen to fail on the other branch's folder ("Release 1.1").
+  seen to fail on the other branch's folder ("Release 1.1"). With
+  ``ECO_BRANCH_ROUTE=full`` it ran the first pass's retry once (run eco-10:
+  every wire taken up again, a fresh global route and a clean second
+  detailed route; 3,111 s at eight threads; PASS). Its ``fallback`` branch
+  runs the Makefile's second-pass rule with ``OPENROAD=false`` in a scratch
+  flow folder and checks that the first pass's database stands byte for byte
+  and that the summary says SECOND PASS FAILED; it passed once on a copy of
+  signoff-5's first-pass database, and its checker was seen to fail on a
+  folder with another database, on one with another summary and on a folder
+  without make's output. The rule's time-out has not been run.
 
 Known weaknesses
 ----------------

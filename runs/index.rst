@@ -65,6 +65,7 @@ route-7   04e4fae detail route                               0        0         
 eco-8     04e4fae ECO          +35.7               +8.0               0                 release_1_1.rst
 eco-9     04e4fae ECO          +35.7               +8.0               0                 release_1_1.rst
 signoff-5 04e4fae sign-off     +35.7               +11.6              0   18,954 um2    release_1_1.rst
+eco-10    1f4934c ECO          +29.9               -3.1               0                 release_1_1.rst
 ========= ======= ============ ======== ========== ========= ======== === ============= ===============
 
 route-1 is a rehearsal on a copy of the cts-3 database in ``build/cts``, with
@@ -128,3 +129,8 @@ reports give place-7's, cts-9's and grt-7's figures. eco-8 is the ECO
 stage's first pass and eco-9 its second; their figures are the stage's own
 extraction after routing (eco-9 passed eco-8's database through).
 
+eco-10 is the first pass's retry branch, run once by ``scripts/eco_branches.sh``
+(``ECO_BRANCHES=retry ECO_BRANCH_ROUTE=full``, eight threads) on a copy of
+signoff-5's routed database with a hold window of -4 ps, so its hold figure
+is that of a test, not of a build. Its figures are the stage's own
+extraction after routing.

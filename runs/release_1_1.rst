@@ -262,8 +262,30 @@ Each checker was also seen to fail: ``--check retry`` on the pass-through
 folder ("the injected stop is not in the log") and ``--check pass-through``
 on the retry folder ("the summary does not say that the wires passed
 through"). The build itself took the pass-through branch in its second
-pass (above). The first pass's retry, which takes up every wire and routes
-the block again, has not run.
+pass (above).
+
+Later, on the same copy of signoff-5's routed database, the script ran the
+first pass's retry (run eco-10, ``ECO_BRANCHES=retry ECO_BRANCH_ROUTE=full``,
+eight threads, with ``flow/eco.tcl`` of commit 04e4fae): 8 endpoints under
+-4 ps, 20 BUFx2; the injected stop named ``eco_hold_buffer_111790/A`` and
+its net ``net8721``; every wire was taken up again, the whole block got a
+fresh global route, and the second attempt's detailed route ended with
+15,879, 1,491, 595, 9 and 0 violations. Routing took 2,785 s, the stage
+3,085 s and the run 3,111 s. ``--check retry`` gave PASS. Its hold after
+routing, -3.1 ps worst on the stage's extraction (225 endpoints under 4 ps),
+is that of the -4 ps test window, which buffered only 8 endpoints.
+
+The same script's new ``fallback`` branch runs the Makefile's second-pass
+rule with make itself, in a scratch flow folder that holds only a copy of a
+database as the first pass's result, with ``OPENROAD=false`` so that the
+stage's command exits 1 at once. On a copy of signoff-5's first-pass
+database the rule put that database in place byte for byte, wrote "SECOND
+PASS FAILED (exit 1, logs/eco2.log): the first pass's database stands" as
+its summary and said so in make's output: PASS, in 2 s. Its checker was seen
+to fail on a folder whose ``eco2/eco.odb`` is another database, on one whose
+summary does not say SECOND PASS FAILED, and on the build's own flow folder
+(no ``make.out``). The time-out (``timeout 3600``) ends in the same branch
+with exit status 124; it was not run.
 
 The retry branch's detailed route, for 28 nets, took 49 minutes at four
 threads: the router's pin access and first passes sweep the whole block
@@ -406,15 +428,12 @@ No check is open and ``signoff/pending`` is empty. These stand:
   four threads. What limits it: the detailed router's pin access and first
   passes sweep the whole block in incremental mode, and new cells beside
   flops can take the access points of untouched pins (DRT-1231 in eco-5).
-* The first pass's retry (every wire taken up again after DRT-1231 or
-  DRT-0222) has not run; the second pass's retry, which takes up only the
-  named nets, ran in the branch test.
 * The full reroute moved some figures against release 1.0, every target
   still met: ``clk`` insertion 317.5 against 316.5 ps, skew 54.7 against
   52.8 ps, ``clk`` port skew 27.1 against 25.5 ps, worst signal slew 0.265
   against 0.233 ns, power 82.3 against 81.3 mW.
-* The second pass's fallback, where the first pass's database stands if
-  the second pass stops or runs over an hour (Makefile), has not run.
+* The second pass's fallback on a time-out (``timeout 3600``) has not run;
+  its fallback on a stage that exits non-zero ran once in the branch test.
 * The bench's twelve runs took 29.4 s of simulation in signoff-5, against
   an aim of 30 s.
 * Four mutants survive, each analysed in the verification plan.
@@ -426,3 +445,8 @@ sign-off folder and views (``scripts/clock_arrivals.py``), as do its
 crossing and port slacks (``scripts/report_ports.tcl``) and view SDC
 references. At SS the ``clk`` registers arrive at 245.9 / 275.0 / 299.6 ps
 (earliest / mean / latest; release 1.0: 246.7 / 275.8 / 298.1 ps).
+
+Also after the record: the first pass's retry (every wire taken up again
+after DRT-1231) and the second pass's fallback on a failing stage were each
+seen to work once in the branch test (run eco-10 and the ``fallback``
+branch, "Branch tests").

@@ -6,11 +6,14 @@
 #   stage must take up that net's wires, route it again and finish in its second attempt.
 # The retry run takes a hold window of -4 ps, so that only the few endpoints that miss hold by more than 4 ps at the
 # start get buffers and its routing stays short.
-# Both run with ECO_ROUTE=incremental, as the build's second hold pass does, which is where a build meets these
+# - fallback: the Makefile's second-pass rule, run by make in a scratch flow folder that holds only a copy of the
+#   database as the first pass's result, with OPENROAD=false, so that the stage exits non-zero at once; the rule must
+#   then put the first pass's database in its place, byte for byte, and say "SECOND PASS FAILED" in its summary.
+# The two ECO runs both run with ECO_ROUTE=incremental, as the build's second hold pass does, which is where a build meets these
 # branches: the pass-through when the first pass left no endpoint in the second's window, the retry when the
 # incremental detailed route stops on a pin. ECO_BRANCH_ROUTE=full runs them as the first pass would.
 # Usage: scripts/eco_branches.sh [ROUTED_ODB] [OUT_DIR]
-#        scripts/eco_branches.sh --check pass-through|retry DIR   (judges a finished run's folder again)
+#        scripts/eco_branches.sh --check pass-through|retry|fallback DIR   (judges a finished run's folder again)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -63,11 +66,34 @@ check_retry() {
   echo "retry: PASS ($(sed -n 2p "$dir/reports/eco_summary.txt"))"
 }
 
+# The fallback's folder is a scratch flow folder: eco.odb is the first pass's database, eco2/ what the rule made.
+check_fallback() {
+  local dir=$1
+  [ -f "$dir/make.out" ] || { echo "fallback: FAIL (no make.out in $dir)"; return 1; }
+  [ -f "$dir/eco.odb" ] || { echo "fallback: FAIL (no first-pass eco.odb in $dir)"; return 1; }
+  [ -f "$dir/eco2/eco.odb" ] || { echo "fallback: FAIL (the rule left no eco2/eco.odb in $dir)"; return 1; }
+  [ -f "$dir/eco2/reports/eco_summary.txt" ] || { echo "fallback: FAIL (no eco2/reports/eco_summary.txt in $dir)"; return 1; }
+  if ! cmp -s "$dir/eco.odb" "$dir/eco2/eco.odb"; then
+    echo "fallback: FAIL (eco2/eco.odb is not the first pass's database)"
+    return 1
+  fi
+  if ! grep -q "^SECOND PASS FAILED (exit [1-9]" "$dir/eco2/reports/eco_summary.txt"; then
+    echo "fallback: FAIL (the summary does not say SECOND PASS FAILED with the stage's exit status)"
+    return 1
+  fi
+  if ! grep -q "eco2: SECOND PASS FAILED" "$dir/make.out"; then
+    echo "fallback: FAIL (make's output does not say SECOND PASS FAILED)"
+    return 1
+  fi
+  echo "fallback: PASS ($(head -1 "$dir/eco2/reports/eco_summary.txt"))"
+}
+
 if [ "${1:-}" = "--check" ]; then
-  [ $# -eq 3 ] || fail "usage: $0 --check pass-through|retry DIR"
+  [ $# -eq 3 ] || fail "usage: $0 --check pass-through|retry|fallback DIR"
   case $2 in
     pass-through) check_pass_through "$3" ;;
     retry) check_retry "$3" ;;
+    fallback) check_fallback "$3" ;;
     *) fail "unknown branch '$2'" ;;
   esac
   exit $?
@@ -82,7 +108,7 @@ for variable in FLOW_HOME FLOW_DIR LIB_DIR SDC_FILE; do
   [ -n "${!variable:-}" ] || fail "$variable is not set (run it through make eco-branches)"
 done
 [ -f "$database" ] || fail "missing database '$database'"
-mkdir -p "$out/pass-through" "$out/retry"
+mkdir -p "$out"
 
 run_branch() {
   local name=$1 window=$2 fault=$3
@@ -101,12 +127,30 @@ run_branch() {
   return $status
 }
 
-# The two runs are independent and go side by side, four threads each. ECO_BRANCHES may name one of them.
-branches=${ECO_BRANCHES:-pass-through retry}
+# The fallback runs the Makefile's own rule. make must not remake the copied database or the unpacked libraries
+# (-o), and OPENROAD=false makes the stage's command exit 1 at once.
+run_fallback() {
+  local dir=$out/fallback status=0
+  rm -rf "${out:?}/fallback"
+  mkdir -p "$dir"
+  cp "$database" "$dir/eco.odb"
+  ${MAKE:-make} --no-print-directory FLOW_DIR="$dir" OPENROAD=false -o "$dir/eco.odb" -o "$LIB_DIR/.unpacked" \
+    "$dir/eco2/eco.odb" > "$dir/make.out" 2>&1 || status=$?
+  echo "eco_branches: fallback's make exited $status"
+  return $status
+}
+
+# The runs are independent and go side by side, four threads each. ECO_BRANCHES may name some of them.
+branches=${ECO_BRANCHES:-pass-through retry fallback}
+for name in $branches; do
+  case $name in pass-through|retry|fallback) ;; *) fail "unknown branch '$name' in ECO_BRANCHES" ;; esac
+done
 pass_status=skipped
 retry_status=skipped
+fallback_status=skipped
 case " $branches " in *" pass-through "*) run_branch pass-through -1000 "" & pass_pid=$! ;; esac
 case " $branches " in *" retry "*) run_branch retry -4 retry & retry_pid=$! ;; esac
+case " $branches " in *" fallback "*) fallback_status=0; run_fallback || fallback_status=$? ;; esac
 if [ -n "${pass_pid:-}" ]; then pass_status=0; wait $pass_pid || pass_status=$?; fi
 if [ -n "${retry_pid:-}" ]; then retry_status=0; wait $retry_pid || retry_status=$?; fi
 
@@ -121,5 +165,10 @@ case $retry_status in
   skipped) echo "retry: NOT RUN (not in ECO_BRANCHES)"; result=1 ;;
   0) check_retry "$out/retry" || result=1 ;;
   *) echo "retry: FAIL (the stage exited with $retry_status)"; result=1 ;;
+esac
+case $fallback_status in
+  skipped) echo "fallback: NOT RUN (not in ECO_BRANCHES)"; result=1 ;;
+  0) check_fallback "$out/fallback" || result=1 ;;
+  *) echo "fallback: FAIL (make exited with $fallback_status)"; result=1 ;;
 esac
 exit $result

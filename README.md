@@ -131,7 +131,10 @@ Closed:
   signoff-5, with no endpoint under 10 ps.
 - The ECO stage's pass-through and retry branches, each seen to work once on
   a copy of signoff-5's routed database (`make eco-branches`, "Release
-  1.1"); the build's own second pass took the pass-through branch.
+  1.1"); the build's own second pass took the pass-through branch. The first
+  pass's retry, with every wire taken up again, ran once after the record
+  (run eco-10, 3,111 s), and so did the second pass's fallback on a stage
+  that exits non-zero; its fallback on a time-out has not run.
 - The hand-off views (`make views`, in `make signoff`), and the stall and
   broadcast report (`scripts/report_broadcast.tcl`, in `make signoff`).
 - The project's own checks: the four-state reset simulation, the scan shift
@@ -145,8 +148,7 @@ Open, none of them a sign-off miss:
   signoff-5), because the router's incremental mode sweeps the whole block
   in its pin access and first passes on this block: three trials (eco-3 to
   eco-5) missed it, and the branch test's incremental route of 28 nets took
-  2,968 s at four threads. The retry of the first pass (every wire taken up
-  again) has not run.
+  2,968 s at four threads.
 - The first pass's full reroute moved some figures against release 1.0
   while every target still holds: `clk` insertion 317.5 ps against 316.5,
   core skew 54.7 ps against 52.8, `clk` port skew 27.1 ps against 25.5, the
@@ -220,7 +222,8 @@ on the final database, `scripts/check_targets.tcl` and
 `runs/signoff.csv`. Each stage also has its own target (`make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (both passes), `final`,
 `views`). `make eco-branches` runs the ECO stage's pass-through and retry
-branches on a copy of `build/flow/route.odb` (about an hour), and
+branches on a copy of `build/flow/route.odb` (about an hour), and the
+second pass's fallback rule on another copy (seconds), and
 `python3 scripts/hold_counts.py` prints the hold table of the last sign-off
 run, and `python3 scripts/clock_arrivals.py` its clock arrivals at each
 corner with the views' clock tree paths. `CORNER=SS openroad -no_init -exit scripts/report_ports.tcl` (with
