@@ -261,7 +261,9 @@ Other checks
   and that the summary says SECOND PASS FAILED; it passed once on a copy of
   signoff-5's first-pass database, and its checker was seen to fail on a
   folder with another database, on one with another summary and on a folder
-  without make's output. The rule's time-out has not been run.
+  without make's output. The rule's time-out has not been run. ``make
+  eco-branches`` at commit d6c1d5b ran all three branches together on
+  signoff-5's routed database and each passed (3,152 s).
 
 Known weaknesses
 ----------------

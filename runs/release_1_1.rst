@@ -287,6 +287,12 @@ summary does not say SECOND PASS FAILED, and on the build's own flow folder
 (no ``make.out``). The time-out (``timeout 3600``) ends in the same branch
 with exit status 124; it was not run.
 
+``make eco-branches`` at commit d6c1d5b then ran all three branches of the
+new script together on the same routed database (four threads for each ECO
+run): pass-through PASS in 256 s; retry PASS in 3,149 s (the same injected
+stop on ``eco_hold_buffer_111790/A``, an incremental route of 28 nets in 2
+attempts, routing 2,739 s); fallback PASS. The make took 3,152 s.
+
 The retry branch's detailed route, for 28 nets, took 49 minutes at four
 threads: the router's pin access and first passes sweep the whole block
 whatever the size of the change, as in eco-5.

@@ -201,14 +201,13 @@ together and every step timed (`time:` lines):
   database, `scripts/check_floorplan.tcl` and the scan shift simulation
   through all 16 chains, `scripts/scan_sim.sh`.
 
-`.ci/run` from a clean clone of commit 04e4fae with an empty `HOME` passed in
-32 minutes (1,891 s), at low priority, beside the release run and other
-work on the same machine. Its steps took: synthesis 576 s, floorplan 113 s,
-grid 539 s, scan 87 s, placement 303 s, `signoff run --early` 129 s,
-floorplan check 12 s and scan simulation 124 s on one branch, and the RTL
-checks 1,053 s and the reset simulation 431 s on the other. Commits after
-04e4fae change documents, records and `scripts/report_ports.tcl`, which CI
-does not run.
+`.ci/run` from a clean clone of commit d6c1d5b with an empty `HOME` passed in
+18 minutes (1,068 s), at low priority, beside `make eco-branches` (eight
+threads) on the same machine. Its steps took: synthesis 240 s, floorplan
+23 s, grid 130 s, scan 14 s, placement 390 s, `signoff run --early` 137 s,
+floorplan check 17 s and scan simulation 108 s on one branch, and the RTL
+checks 330 s and the reset simulation 255 s on the other. Commits after
+d6c1d5b change documents and records only.
 
     make signoff
 
