@@ -41,8 +41,9 @@ register of the final netlist equal to the synthesised one.
        need the old frame's tail while the narrow frame's rows enter, and the
        ``L0`` ring is overwritten before it is read.
      - high
-     - A frame of another width waits with ``s_axis_tready`` low while blank
-       rows of the old width drain the old frame.
+     - A frame of another width waits after its first two pixels, with
+       ``s_axis_tready`` low while blank rows of the old width drain the old
+       frame.
      - Bench run ``widths,gaps`` (256, 208, 256), bit-exact, on the RTL and
        on both netlists in run signoff-3, as in runs signoff-1 and signoff-2.
    * - R3

@@ -466,5 +466,8 @@ Interrupt and status
 --------------------
 
 ``irq`` is a level on ``ctrl_clk``. Software clears it by writing 1 to the
-``STATUS`` bits that raised it. Tables must be written while ``STATUS.IDLE``
-is 1, because the filters read them directly.
+``STATUS`` bits that raised it. Which of a clear and an event of the same bit
+wins is given in the interface specification, "Concurrent requests"; an event
+that the clear takes can leave a one-cycle pulse on ``irq``, so an interrupt
+handler can find no bit set. Tables must be written while ``STATUS.IDLE`` is
+1, because the filters read them directly.

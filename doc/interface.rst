@@ -55,8 +55,11 @@ Input stream
 Pixels arrive in raster order, ``W`` a line and ``H`` lines a frame, with
 ``tuser`` on the first pixel of a frame and ``tlast`` on the last pixel of
 each line. ``W`` and ``H`` are taken from the ``WIDTH`` and ``HEIGHT``
-registers at the frame's first pixel, together with every other scalar
-setting, and hold for the whole frame.
+registers at the handshake of the frame's first pixel, together with every
+other scalar setting, and hold for the whole frame. This is so also when the
+block then holds that pixel (behind the zero rows of an early ``tuser``, or
+behind an old frame of another width): a register written after the
+handshake applies to the next frame.
 
 The block takes one pixel a cycle while ``m_axis_tready`` is high and the
 frame is at least 128 pixels wide. ``s_axis_tready`` is registered, and a
@@ -68,13 +71,20 @@ case                                           ``s_axis_tready``
 ============================================== ======================================================
 output stalled (beat waiting, ``tready`` low)  low once the input buffer is full
 ``W < 128``                                    low for ``128 - W`` cycles after each line
-a new frame arrives during a blank row         low until that row ends, at most ``P - 1`` cycles
-a new frame has another ``W`` than the frame   low until the old frame has left the pipeline,
-in flight                                      at most 18 rows of the old width
+blank rows after a frame                       low except in the two cycles after each row boundary;
+                                               a pixel that arrives waits at most ``P - 1`` cycles
+a new frame has another ``W`` than the frame   its first two pixels are taken, then low until the
+in flight                                      old frame has left the pipeline, 18 blank rows of the
+                                               old width after its last row
 early ``tuser`` (error)                        low while blank rows complete the old frame
 short line (error)                             low while blank columns complete the line
 core reset                                     low from the cycle after ``rst_n`` is sampled low
 ============================================== ======================================================
+
+With the frame's last row ending on edge ``e`` (the edge that takes its last
+pixel, or ``P - W`` cycles later for ``W < 128``) and no new frame,
+``s_axis_tready`` is high in the two cycles after the edges ``e + kP`` for
+``k = 0`` to 17, and from edge ``e + 18P`` on, when the 18th blank row ends.
 
 Between frames, a pixel without ``tuser`` is accepted and discarded, with no
 ``STATUS`` bit. It is taken at the next position that the input stage
@@ -100,7 +110,9 @@ short line        ``tlast`` before column ``W - 1``: the line is   ``SHORT_LINE`
 long line         No ``tlast`` at column ``W - 1``: that pixel     ``LONG_LINE``
                   ends the line, and the pixels after it are
                   accepted and discarded up to and including the
-                  next ``tlast``.
+                  next ``tlast``. If that line was the frame's
+                  last, a ``tuser`` among those pixels starts the
+                  next frame and is no error.
 ================= =============================================== ================================
 
 An early ``tuser`` in the middle of a line sets only ``EARLY_SOF``. The output
@@ -117,9 +129,13 @@ the pixel in flight when it falls, so ``m_axis_tvalid`` never depends on
 at the output, so a receiver may hold ``tready`` low until it sees ``tvalid``.
 Whenever the output buffer is empty (before a frame's first output line, and
 in the blank columns between lines), the input is taken with
-``m_axis_tready`` low. Output line ``y`` leaves during input line
-``y + 17`` (or the blank row in its place). ``FRAME_DONE`` is set when the
-last pixel of a frame is accepted.
+``m_axis_tready`` low. Without stalls, output pixel ``x`` of line ``y``
+leaves 73 cycles after input pixel ``(x + 8, y + 17)``, or after that
+pixel's position in the blank row in its place. Output line ``y`` therefore
+starts 81 cycles into input line ``y + 17`` and ends ``W + 64`` cycles after
+that line began, which is 64 cycles into the next row when ``W = P``.
+``FRAME_DONE`` is set on the edge at which the receiver takes the frame's
+last output pixel.
 
 Registers
 ---------
@@ -148,7 +164,11 @@ address   name           access reset        fields
 
 ``W`` and ``H`` are clamped at capture: a ``W`` below 24 is taken as 24 and an
 ``H`` below 24 as 24, and ``W`` above 256 as 256. ``IDLE`` is 1 when no frame is
-in the pipeline and the input buffer is empty. ``irq`` is the OR of the
+in the pipeline and the input buffer is empty. A frame leaves the pipeline at
+the end of the 18th blank row after its last row; without stalls ``IDLE``
+rises ``18 P + 1`` cycles after the handshake of the frame's last pixel
+(``18 P + 129 - W`` for ``W < 128``), which is ``2 P - W - 64`` cycles (64 to
+192) after its last output pixel. ``irq`` is the OR of the
 ``STATUS`` bits 11:8 that ``IRQ_ENABLE`` enables.
 
 The table entries have no reset and must be written before the first frame.
@@ -160,13 +180,18 @@ Concurrent requests
 ================================================ ==========================================================
 requests that meet                               outcome
 ================================================ ==========================================================
-register write during a frame                    Takes effect at the next frame's first pixel. The frame in
-                                                 flight keeps the copy taken at its first pixel.
+register write during a frame                    Applies to the frames whose first pixel is taken after the
+                                                 write's response is valid. The frame in flight keeps the
+                                                 copy taken at its first pixel's handshake.
 table write during a frame                       The entry changes from the next core cycle. Output pixels
                                                  of the frames in flight are then unspecified; later frames
                                                  use the new entry.
-``STATUS`` write of 1 in the cycle that the      The bit stays set (set wins).
-bit is set
+``STATUS`` write of 1 and an event of the bit    A ``STATUS`` write of 1 clears the events of that bit
+                                                 before the first ``ctrl_clk`` edge at which its
+                                                 response can be taken; an event on that edge or later
+                                                 keeps the bit set (set wins). An event on the ``clk``
+                                                 edge just before that edge is set for one cycle and
+                                                 can raise ``irq`` for one ``ctrl_clk`` cycle.
 AXI4-Lite write and read in the same cycle       Independent. The write's address and data may come in any
                                                  order; a read of the address being written returns either
                                                  value.
@@ -196,3 +221,6 @@ port               falls                                             accepts aga
 AXI4-Lite readys   in the cycle after the edge of ``ctrl_clk``       in the second ``ctrl_clk`` cycle after the edge
                    that samples ``ctrl_rst_n`` low                   that samples ``ctrl_rst_n`` high
 ================== ================================================ ================================================
+
+A reset has no minimum length: one edge that samples ``rst_n`` or
+``ctrl_rst_n`` low is a full reset of its domain.

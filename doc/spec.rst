@@ -47,8 +47,9 @@ colour difference ``D``         12-bit signed                      -2046 to 2046
 reciprocal mantissa ``R``       10-bit unsigned                    514 to 1016
 =============================== ================================== =============
 
-Every right shift by ``n > 0`` rounds half up, which is ``(v + 2^(n-1)) >> n``
-with an arithmetic shift for signed values. Every result named in this section
+Every right shift by ``n > 0``, other than the one that takes the reciprocal's
+index bits, rounds half up, which is ``(v + 2^(n-1)) >> n`` with an arithmetic
+shift for signed values. Every result named in this section
 saturates to its range. Wherever a window reaches past a frame edge, the
 nearest sample inside the frame is repeated (replicate border), except in the
 white plane and the colour differences, which reflect (index ``-1`` reads
@@ -94,8 +95,10 @@ One filter step turns a 3x3 window of level samples ``x_0 .. x_8`` (centre
 ``B`` (10-bit), ``S`` (4-bit) and table ``T[0..31]`` (6-bit entries).
 
 Reciprocal. For an unsigned ``u >= 1``, ``e`` is the position of its leading
-one and ``i`` is the six bits after it (``i = (u >> (e - 6)) & 63`` for
-``e >= 6``, else ``(u << (6 - e)) & 63``). The table is::
+one and ``i`` is the six bits after it, taken without rounding
+(``i = (u >> (e - 6)) & 63`` for ``e >= 6``, else ``(u << (6 - e)) & 63``),
+since the table is built on the bin midpoints ``(129 + 2 i) / 128`` and a
+rounded index could carry into the leading one. The table is::
 
    R[i] = (2^18 / (129 + 2 i) + 1) >> 1        integer division, i = 0..63
 
@@ -541,8 +544,10 @@ The chip's clock controller divides ``ctrl_clk`` from ``clk`` with its rising
 edges on every other rising edge of ``clk`` at our ports. The constraints make
 ``ctrl_clk`` a generated clock of ``clk``, so paths between the domains are
 timed as synchronous and need no synchroniser. A one-cycle strobe of
-``ctrl_clk`` is seen by ``clk`` registers in two consecutive cycles, and every
-such crossing in the design is idempotent.
+``ctrl_clk`` is seen by ``clk`` registers in two consecutive cycles. The table
+write loads the same values twice. The ``STATUS`` clear acts on both edges, so
+an event on the first edge is cleared by the second, and an event on the
+second keeps its bit (set wins).
 
 Insertion delay is the latest arrival at any register or macro clock pin at
 SS, and skew the spread of ``clk`` arrivals over the same pins, gated branches

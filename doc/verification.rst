@@ -59,7 +59,7 @@ seeds)                      toggling) and ``s_axis_tvalid`` gaps, in every phase
                             the longest stall)
 ``widths,gaps``             the wait for a frame of another width; frames after idle gaps, where a
                             frame that meets a blank row waits at most ``P - 1`` cycles and every
-                            output line leaves in its row
+                            output line starts in its row
 ``small,saturate,narrow``   the 128-cycle row period, saturation of every stage, zero weight sums,
                             and widths 24 to 40 and around 128 back to back, first unstalled under
                             the ``tready`` and latency rules, then with random stalls
@@ -268,8 +268,10 @@ Other checks
 Known weaknesses
 ----------------
 
-- A ``STATUS`` write of 1 in the same cycle as the event that sets the bit
-  can't be placed from the ports, so "set wins" is not tested.
+- No run places an event on the two ``clk`` edges at which a ``STATUS``
+  clear acts (the first ``ctrl_clk`` edge at which the write's response can be
+  taken, and the ``clk`` edge before it), so "set wins" and the clear of an
+  event one cycle earlier are not tested.
 - The tables are written only between frames in the bench; a write during a
   frame is specified as leaving that frame's output unspecified and is not
   checked.

@@ -456,3 +456,14 @@ Also after the record: the first pass's retry (every wire taken up again
 after DRT-1231) and the second pass's fallback on a failing stage were each
 seen to work once in the branch test (run eco-10 and the ``fallback``
 branch, "Branch tests").
+
+Documents after the record: the interface specification and the
+specification were corrected in nine places where their text was false or
+left the behaviour open (``s_axis_tready`` in the blank rows after a frame,
+the lag of an output line, ``FRAME_DONE``, when ``IDLE`` rises, the settings
+of a held first pixel, a ``tuser`` after a long last line, the length of a
+reset, the reciprocal index, and the edges at which a ``STATUS`` clear acts).
+The design's behaviour was kept: the RTL, constraints and layout are those of
+commit 04e4fae. The cycle figures were read from a probe simulation of the
+RTL with Verilator (``m_axis_tready`` held high, widths 256, 200, 128, 96, 64
+and 24, height 24) that is not part of the repository or of any check.

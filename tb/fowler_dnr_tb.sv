@@ -11,7 +11,7 @@ module fowler_dnr_tb;
   localparam int STREAM_LIMIT = 4096;         // clk cycles without a stream handshake while beats are owed
   localparam int CYCLE_LIMIT = 4000000;
   localparam int AXI_LIMIT = 200;             // ctrl_clk cycles for one channel to answer
-  localparam int OUTPUT_ROW_LAG = 17;         // output line y leaves during input line y + 17
+  localparam int OUTPUT_ROW_LAG = 17;         // output line y starts during input line y + 17
   localparam int DRAIN_ROWS = 18;
   localparam int MIN_PERIOD = 128;
   localparam int PHASES = 40;                 // common period of the memory schedules
