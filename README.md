@@ -201,13 +201,13 @@ together and every step timed (`time:` lines):
   database, `scripts/check_floorplan.tcl` and the scan shift simulation
   through all 16 chains, `scripts/scan_sim.sh`.
 
-`.ci/run` from a clean clone of commit d6c1d5b with an empty `HOME` passed in
-18 minutes (1,068 s), at low priority, beside `make eco-branches` (eight
-threads) on the same machine. Its steps took: synthesis 240 s, floorplan
-23 s, grid 130 s, scan 14 s, placement 390 s, `signoff run --early` 137 s,
-floorplan check 17 s and scan simulation 108 s on one branch, and the RTL
-checks 330 s and the reset simulation 255 s on the other. Commits after
-d6c1d5b change documents and records only.
+`.ci/run` from a clean clone of commit 4449004 with an empty `HOME` passed in
+7 minutes (426 s), at low priority, with no other run on the machine. Its
+steps took: synthesis 73 s, floorplan 9 s, grid 51 s, scan 5 s, placement
+150 s, `signoff run --early` 58 s, floorplan check 10 s and scan simulation
+67 s on one branch, and the RTL checks 143 s and the reset simulation 87 s on
+the other. Beside `make eco-branches` (eight threads), commit d6c1d5b took
+18 minutes (1,068 s). Commits after 4449004 change records only.
 
     make signoff
 
