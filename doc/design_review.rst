@@ -41,9 +41,9 @@ register of the final netlist equal to the synthesised one.
        need the old frame's tail while the narrow frame's rows enter, and the
        ``L0`` ring is overwritten before it is read.
      - high
-     - A frame of another width waits after its first two pixels, with
-       ``s_axis_tready`` low while blank rows of the old width drain the old
-       frame.
+     - A frame of another width waits with its first two pixels in the input
+       buffer; ``s_axis_tready`` is then low while blank rows of the old width
+       drain the old frame.
      - Bench run ``widths,gaps`` (256, 208, 256), bit-exact, on the RTL and
        on both netlists in run signoff-3, as in runs signoff-1 and signoff-2.
    * - R3
@@ -164,8 +164,9 @@ register of the final netlist equal to the synthesised one.
        the frame without ``tuser``; a frame may also carry ``H + 1`` rows.
      - medium
      - The interface now states that the block is between frames after a
-       core reset, and that such pixels are taken within ``P - 1`` cycles and
-       discarded, with no ``STATUS`` bit. The design already behaved so.
+       core reset, and that such pixels are taken within ``P - 1`` cycles
+       without stalls and discarded, with no ``STATUS`` bit. The design
+       already behaved so.
      - Bench run ``errors,strays`` (test ``strays``); passes on both RTLs and
        in run signoff-3.
    * - R17

@@ -72,26 +72,33 @@ case                                           ``s_axis_tready``
 output stalled (beat waiting, ``tready`` low)  low once the input buffer is full
 ``W < 128``                                    low for ``128 - W`` cycles after each line
 blank rows after a frame                       low except in the two cycles after each row boundary;
-                                               a pixel that arrives waits at most ``P - 1`` cycles
-a new frame has another ``W`` than the frame   its first two pixels are taken, then low until the
-in flight                                      old frame has left the pipeline, 18 blank rows of the
-                                               old width after its last row
-early ``tuser`` (error)                        low while blank rows complete the old frame
+                                               without stalls a pixel that arrives waits at most
+                                               ``P - 1`` cycles
+a new frame of another ``W``                   as in blank rows until its first two pixels are
+                                               taken, then low until the old frame has left the
+                                               pipeline, 18 blank rows of the old width after its
+                                               last row
+early ``tuser`` (error)                        one more pixel is taken, in the next cycle if it
+                                               follows at once, else in the cycle after the next
+                                               row end; then low while zero rows complete the
+                                               old frame
 short line (error)                             low while blank columns complete the line
 core reset                                     low from the cycle after ``rst_n`` is sampled low
 ============================================== ======================================================
 
-With the frame's last row ending on edge ``e`` (the edge that takes its last
-pixel, or ``P - W`` cycles later for ``W < 128``) and no new frame,
-``s_axis_tready`` is high in the two cycles after the edges ``e + kP`` for
-``k = 0`` to 17, and from edge ``e + 18P`` on, when the 18th blank row ends.
+Without stalls, with the frame's last row ending on edge ``e`` (the edge that
+takes its last pixel, or ``P - W`` cycles later for ``W < 128``) and no new
+frame, ``s_axis_tready`` is high in the two cycles after the edges ``e + kP``
+for ``k = 0`` to 17, and from edge ``e + 18P`` on, when the 18th blank row
+ends. The blank rows stop with the pipeline, so each stalled cycle moves every
+later row boundary one cycle later.
 
 Between frames, a pixel without ``tuser`` is accepted and discarded, with no
 ``STATUS`` bit. It is taken at the next position that the input stage
-accepts, at most ``P - 1`` cycles after it arrives. After a core reset the
-block is between frames, so the rest of a frame cut by the reset is
-discarded, as is any row after a frame's ``H`` rows. A pixel with ``tuser``
-always starts a frame.
+accepts, without stalls at most ``P - 1`` cycles after it arrives. After a
+core reset the block is between frames, so the rest of a frame cut by the
+reset is discarded, as is any row after a frame's ``H`` rows. A pixel with
+``tuser`` always starts a frame.
 
 Frame errors
 ------------
@@ -101,10 +108,11 @@ Each error leaves the block in lockstep and sets a sticky bit in ``STATUS``.
 ================= =============================================== ================================
 error             outcome                                         status bit
 ================= =============================================== ================================
-early ``tuser``   The pixel is held, with ``tready`` low. The     ``EARLY_SOF``
-                  current line is completed with zero pixels,
-                  then zero rows complete the frame to ``H``
-                  rows. The held pixel then starts a new frame.
+early ``tuser``   The pixel is held, and at most one more is      ``EARLY_SOF``
+                  taken into the input buffer. The current line
+                  is completed with zero pixels, then zero rows
+                  complete the frame to ``H`` rows. The held
+                  pixel then starts a new frame.
 short line        ``tlast`` before column ``W - 1``: the line is   ``SHORT_LINE``
                   completed with zero pixels to ``W``.
 long line         No ``tlast`` at column ``W - 1``: that pixel     ``LONG_LINE``

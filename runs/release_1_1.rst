@@ -467,3 +467,16 @@ The design's behaviour was kept: the RTL, constraints and layout are those of
 commit 04e4fae. The cycle figures were read from a probe simulation of the
 RTL with Verilator (``m_axis_tready`` held high, widths 256, 200, 128, 96, 64
 and 24, height 24) that is not part of the repository or of any check.
+
+A second correction of the interface specification followed. It states that
+after an early ``tuser`` one more pixel can be taken while the held pixel
+waits, in the cycle after each row end of the zero completion, and that the
+blank-row schedule and the ``P - 1`` wait hold without stalls, each stalled
+cycle moving every later row boundary by one. The same probe method gave the
+figures: widths 256, 200 and 96, height 24, an early ``tuser`` after five
+rows and ten pixels with the next pixel offered at once or 1,000 cycles later;
+and a width of 256 with ``m_axis_tready`` low for 300 and then 37 cycles in the
+blank rows, where each later boundary came that many cycles later and a stray
+pixel waited 325 cycles. The row for a frame of another width was also split
+across two table rows by a second line in its first column; it is one row now.
+The RTL, constraints and layout are still those of commit 04e4fae.
