@@ -272,6 +272,11 @@ Known weaknesses
   clear acts (the first ``ctrl_clk`` edge at which the write's response can be
   taken, and the ``clk`` edge before it), so "set wins" and the clear of an
   event one cycle earlier are not tested.
+- The ``s_axis_tready`` rules are checked only on unstalled streams, and not
+  in the ``errors`` run. The pixel taken at a row end while an early
+  ``tuser``'s pixel is held, and the blank-row boundaries moved by output
+  stalls, are therefore not checked; those runs check the output data against
+  the model.
 - The tables are written only between frames in the bench; a write during a
   frame is specified as leaving that frame's output unspecified and is not
   checked.
