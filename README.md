@@ -201,13 +201,13 @@ together and every step timed (`time:` lines):
   database, `scripts/check_floorplan.tcl` and the scan shift simulation
   through all 16 chains, `scripts/scan_sim.sh`.
 
-`.ci/run` from a clean clone of commit 8ad8e68 with an empty `HOME` passed in
+`.ci/run` from a clean clone of commit b1c951b with an empty `HOME` passed in
 7 minutes (438 s), at low priority, with no other run on the machine. Its
-steps took: synthesis 72 s, floorplan 10 s, grid 53 s, scan 6 s, placement
-160 s, `signoff run --early` 60 s, floorplan check 6 s and scan simulation
-66 s on one branch, and the RTL checks 149 s and the reset simulation 86 s on
+steps took: synthesis 77 s, floorplan 9 s, grid 50 s, scan 5 s, placement
+161 s, `signoff run --early` 61 s, floorplan check 6 s and scan simulation
+65 s on one branch, and the RTL checks 147 s and the reset simulation 66 s on
 the other. Beside `make eco-branches` (eight threads), commit d6c1d5b took
-18 minutes (1,068 s). Commits after 8ad8e68 change records only.
+18 minutes (1,068 s). Commits after b1c951b change records only.
 
     make signoff
 
